@@ -1,0 +1,471 @@
+==========================================
+Mirabilite-ARE azimuth rate estimator
+==========================================
+
+The azimuth rate estimator (ARE) measures the azimuth chirp rate of the onboard SAR quicklook processor from the
+data itself. The processor replays one block of range-compressed data per iteration, one azimuth line of 256
+complex samples for each range bin. For every line we dechirp with the current rate estimate, focus two
+128-sample subaperture looks, and correlate the intensities of the two looks in the frequency domain. After the
+last line of the block we invert the summed cross-spectrum, locate the sub-sample shift between the looks (the
+drift) and correct the rate. The run repeats this until the drift is under its threshold, the image contrast
+stops rising, or the iteration limit is reached. The result leaves on a result port with an interrupt, and the
+housekeeping controller sets up and reads the block over APB.
+
+The block is one flat level, ``are``, on sky130hd at 80 MHz, with about 40,000 placed cells and eight SRAM macros.
+The revision with the bright-target rule is the level ``are_eco``. The ports and registers are specified in
+the interface document; this document gives the function, the arithmetic and the implementation plan.
+
+Normal operation
+================
+
+Software writes the configuration registers and then sets ``CTRL.START``. The block raises ``in_ready`` and takes
+``LINES`` lines of the block over the input stream, one line per range bin in the order the processor replays
+them. Each line is processed as it arrives. After the last line of the iteration ``in_ready`` stays low while the
+peak unit evaluates the iteration. If the run goes on, the rate estimate is corrected and the block takes the
+same block of lines again, starting with line 0. When the run ends the block pulses ``res_valid`` with the result
+on ``res_data``, updates the result registers and sets the interrupt status.
+
+An example: with ``LINES`` = 64 and a rate error that converges after three iterations, the block takes
+192 lines, spends about 800 cycles on each line and about 900 cycles on each peak evaluation, and returns the
+result about 157,000 cycles (2.0 ms) after the start, given a stream that never waits.
+
+Number formats
+==============
+
+All samples are two's complement. A complex word carries the real part (I) in bits 31 to 16 and the imaginary
+part (Q) in bits 15 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Input sample, working-bank word
+     - complex, 16 + 16 bits signed
+   * - Rate (``RATE_INIT``, ``RESULT_RATE``, the current rate)
+     - 32 bits signed, phase units of 2^-32 turn per sample squared
+   * - Rate gain (``RATE_GAIN``)
+     - 32 bits signed
+   * - Drift (``RESULT_DRIFT``)
+     - 16 bits signed, 8 fraction bits (samples of the 128-point look spectrum)
+   * - Drift threshold (``DRIFT_THRESH``)
+     - 16 bits unsigned, 8 fraction bits
+   * - Intensity
+     - 15 bits unsigned (0 to 32,767), held in a signed 16-bit field
+   * - Cross-spectrum word
+     - 32 bits signed
+   * - Contrast sums S1, S2
+     - 32 and 48 bits unsigned
+
+The operators below are exact integer operations. ``>>>`` is an arithmetic shift right (rounding toward minus
+infinity), ``sat16`` clamps to -32,768 .. 32,767, ``sat32`` clamps to the signed 32-bit range, and ``bitrev7``
+reverses the seven bits of an index.
+
+Trigonometric table
+-------------------
+
+One table serves the dechirp and the twiddles. For i = 0 .. 1023,
+C[i] = floor(32767 cos(2 pi i / 1024) + 0.5) and S[i] = floor(32767 sin(2 pi i / 1024) + 0.5).
+The RTL holds it as a generated constant table. The forward twiddle of index k (0 .. 63) is
+W[k] = (C[8k], -S[8k]), and the inverse twiddle is (C[8k], +S[8k]).
+
+Processing of one line
+======================
+
+Dechirp
+-------
+
+Sample n (0 .. 255) of a line has the centred index m = n - 128. With the current rate R, its phase is
+phase = (R * m * m) mod 2^32, the table index is i = phase >> 22, and the dechirped sample is
+
+    y_re = sat16((x_re * C[i] + x_im * S[i] + 2^14) >>> 15)
+    y_im = sat16((x_im * C[i] - x_re * S[i] + 2^14) >>> 15)
+
+Looks and the first radix-2 stage
+---------------------------------
+
+Look L (0 or 1) is the 128 samples x_L[r] = y[128 L + r]. Both looks are transformed by a 128-point
+decimation-in-time FFT with bit-reversed input and natural-order output, in place, one array per look. Array
+position q (0 .. 127) starts with x_L[bitrev7(q)].
+
+The first stage (span 1) has the twiddle one and is done in the dechirp unit without a multiplier. For the
+positions 2j and 2j + 1 (j = 0 .. 63), with a = x_L[bitrev7(2j)] and b = x_L[bitrev7(2j) + 64], each part is
+
+    out[2j]     = (a + b + 1) >>> 1
+    out[2j + 1] = (a - b + 1) >>> 1
+
+Butterfly
+---------
+
+Every later stage, of both look transforms, of the intensity transform and of the inverse transform, uses one
+butterfly. A stage of span h (2, 4, .. 64 for the looks; 1, 2, .. 64 for the others) pairs positions p and p + h,
+where bit log2(h) of p is clear. Its twiddle index is k = (p mod h) * 64 / h, and w = W[k] (forward) or its
+conjugate (inverse). With a at p and b at p + h,
+
+    t_re = b_re * w_re - b_im * w_im
+    t_im = b_re * w_im + b_im * w_re
+    a'   = sat16((a * 2^15 + t + 2^15) >>> 16)     for each part
+    b'   = sat16((a * 2^15 - t + 2^15) >>> 16)     for each part
+
+so every stage halves the signal, with one rounding. After the seven stages, position q of look L holds X_L[q].
+
+Intensities and the line sums
+-----------------------------
+
+In the last look stage each output is turned into an intensity,
+I_L[q] = min(32767, (X_re^2 + X_im^2) >> INT_SHIFT), where the sum of squares is an unsigned 32-bit number. The
+intensities of both looks are packed into one complex array Z with Z[q] = (I_0[q], I_1[q]), stored at position
+bitrev7(q), so that one decimation-in-time transform can take it.
+
+The correlate unit accumulates three sums from the same intensities:
+
+- the line intensity sum LS = sum over q of I_0[q] + I_1[q] (24 bits), kept as its own register for the
+  bright-target rule,
+- the block sums S1 = sum of LS over the lines of the iteration, and S2 = sum over the lines of
+  sum over q of I_0[q]^2 + I_1[q]^2.
+
+Intensity transform
+-------------------
+
+Z is transformed by seven forward butterfly stages (spans 1 to 64, the twiddle of span 1 being W[0]). Position k
+then holds F[k], the spectrum of Z in natural order.
+
+Cross-spectrum
+--------------
+
+For each bin k = 0 .. 64, with A = F[k] and B = F[(128 - k) mod 128] (so B = A at k = 0 and 64), the correlate unit
+forms the two look spectra without their factor of one half,
+
+    u0 = (A_re + B_re, A_im - B_im)        twice the spectrum of look 0
+    u1 = (A_im + B_im, B_re - A_re)        twice the spectrum of look 1
+
+and the product u0 conj(u1),
+
+    P_re = u0_re * u1_re + u0_im * u1_im
+    P_im = u0_im * u1_re - u0_re * u1_im
+
+Each product is scaled by T = (P + 2^7) >>> 8 and added to the current cross-spectrum bank as
+sum = sat32(sum + T). The shift of 8 removes the factor of four and the 6 bits of a 64-line block, so a full block
+of the strongest low-frequency pattern cannot wrap the 32-bit sums. The bank holds 128 words: word 0 is the real
+part of bin 0, word 1 the real part of bin 64, and words 2k and 2k + 1 the real and imaginary parts of bin k for
+k = 1 .. 63. The imaginary parts of bins 0 and 64 are zero and not stored.
+
+Evaluation of an iteration
+==========================
+
+After the correlate of the last line, the peak unit works on the current cross-spectrum bank.
+
+#. Normalization. M is the largest magnitude of the 128 words (with |-2^31| = 2^31), b the number of bits of M
+   (0 for M = 0), and s = max(0, b - 15). Each word v becomes v16 = sat16((v + r) >>> s), with r = 2^(s-1) for
+   s > 0 and r = 0 otherwise.
+#. Spectrum. P[k] = (v16 of the real word, v16 of the imaginary word) for k = 0 .. 64, with a zero imaginary part
+   at k = 0 and 64, and P[128 - k] = conj(P[k]) for k = 1 .. 63. P[k] is stored at position bitrev7(k).
+#. Inverse transform. Seven butterfly stages with inverse twiddles give c[l] at position l (0 .. 127). The lag
+   lambda (-64 .. 63) is at position lambda mod 128, and its correlation value is the real part c_re.
+#. Correlation map. For lambda = -16 .. 15 the complete word c[lambda mod 128] is written to word
+   (iteration - 1) * 32 + lambda + 16 of the correlation map bank.
+#. Peak. lambda* is the lag of -16 .. 15 with the largest c_re, the lowest such lag on a tie. With
+   cm = c_re[lambda* - 1], c0 = c_re[lambda*] and cp = c_re[lambda* + 1] (positions modulo 128, so the window's edge
+   lags use lags -17 and 16), the iteration has a peak only if c0 > cm and c0 > cp. Then N = cm - cp,
+   D = cm - 2 c0 + cp (always negative), the fraction is f = 128 N / D rounded toward zero (|f| < 128), and the
+   drift is 256 lambda* + f. Without a peak the drift is zero.
+#. Contrast. An iteration's contrast is S2 / S1^2, and zero when S1 is zero. Contrasts are compared by
+   cross-multiplication (S2_i S1_best^2 against S2_best S1_i^2), so no division is made, and an equal contrast does
+   not count as rising.
+#. Decision, taken in this order for iteration i:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Condition
+        - Outcome
+        - Result reported
+      * - no peak
+        - stop, reason "no peak"
+        - iteration i's rate, drift 0, iteration i's sums
+      * - abs(drift) < ``DRIFT_THRESH``
+        - stop, reason "converged"
+        - iteration i's rate, drift and sums
+      * - i > 1 and contrast not above the best
+        - stop, reason "contrast"
+        - the best iteration's rate, drift and sums
+      * - i = ``MAX_ITER``
+        - stop, reason "limit"
+        - the best iteration's, after iteration i has been counted
+      * - otherwise
+        - next iteration with rate R + ((RATE_GAIN * drift) >>> 8), modulo 2^32
+        -
+
+   Iteration 1 is always the best so far, and a later iteration becomes the best when its contrast is above the
+   best one. The best-contrast iteration can differ from the reported one on the first two rows. We report the
+   iteration that met the drift rule, because a drift measured under the threshold is the stronger evidence
+   that the rate is right, and the contrast of a uniform or saturated scene can fall slightly as focus improves.
+
+The rate of iteration 1 is ``RATE_INIT``. The contrast sums, the rate and the drift of each iteration are kept
+until the run ends, for the best iteration and the current one.
+
+Stopping on a framing error
+===========================
+
+Every line must end with ``in_last`` on its 256th sample and carry it on no other sample. A line whose ``in_last``
+comes early, late or not at all ends the run at the transfer that shows the error. The block drops ``in_ready``,
+abandons the line work in progress, empties both line slots and reports the stop reason "framing" with the best
+completed iteration's result (or ``RATE_INIT``, zero drift, zero sums and iteration 0 if none has completed).
+
+Replays and the sender
+======================
+
+The block accepts a sample only while a run needs it, so ``in_ready`` is low while the block is idle and after
+the last line of an iteration until the peak unit has decided to go on. It cannot recognize a stale replay, so
+the sender must withdraw ``in_valid`` when ``res_valid`` pulses and must present line 0 of the next block only
+after software has set ``CTRL.START``. Every end of a run, framing included, pulses ``res_valid``, so the sender
+always has this signal. A run that goes on after an iteration expects the replay again from line 0.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``are``
+     - top level: the units and the eight SRAM wrappers, no logic of its own
+   * - ``are_apb``
+     - APB slave in the ``pclk`` domain, the request and acknowledge handshake to the core
+   * - ``are_regs``
+     - register file in the ``clk`` domain, the correlation map read window and the interrupt
+   * - ``are_inbuf``
+     - writes the stream into the two line slots, checks framing, and reads line pairs for the dechirp
+   * - ``are_dechirp``
+     - phase, table look-up and complex multiply for each lane, and the first radix-2 stage
+   * - ``are_xform``
+     - the pass sequence of the transforms, bank addresses, twiddles, and the bank ports of every user
+   * - ``are_bfly``
+     - one butterfly with its twiddle multiplier, rounding and scaling, and the intensity of the last look stage
+   * - ``are_corr``
+     - line and block sums, the cross-spectrum accumulate, the clear of the current cross-spectrum bank
+   * - ``are_peak``
+     - normalization, spectrum load, inverse transform request, correlation map, peak, interpolation, contrast,
+       decision and the result
+   * - ``are_seq``
+     - the line and iteration sequence
+
+The parameter ``BUTTERFLIES`` (1 or 2, default 2) sets the number of butterfly units and dechirp lanes. With one,
+the same schedule takes at most 1,600 cycles a line.
+
+Line schedule
+=============
+
+With two butterflies, each line takes the phases below. The load of line n + 1 and the correlate of line n run
+together, and every later phase of line n + 1 needs the previous one to finish.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles
+   * - Load
+     - dechirp of line n + 1, two samples a cycle from both input-buffer read ports, first stage on the fly
+     - 128
+   * - Correlate
+     - cross-spectrum of line n, read-modify-write of 128 words, alongside the load
+     - 128
+   * - Look transforms
+     - stages 2 to 7 of both looks, one butterfly unit a look, in step
+     - 6 x 64 = 384
+   * - Intensity transform
+     - 7 stages of 64 butterflies, both units on one array
+     - 7 x 32 = 224
+   * - Changeovers
+     - 14 pass boundaries
+     - at most 64
+   * - Total
+     -
+     - at most 800
+
+The throughput target is 800 cycles a line in steady state, counted between the starts of consecutive loads of
+one iteration with the stream always valid. A stage of span h reads the results of the previous stage at least
+h/2 butterflies after they were made, and no changeover has to wait for the whole pipeline to drain, because in
+natural butterfly order every operand of a stage comes from a butterfly of the previous stage that ran at least
+64 - h/2 cycles before.
+
+The first line of each iteration also clears the current cross-spectrum bank, by 128 zero writes during its load.
+The correlate of the last line of an iteration runs alone, before the peak unit starts.
+
+Memories
+========
+
+All eight are the kit's dual-port macros. Port 0 reads and writes, port 1 only reads. A read address is taken at a
+rising edge and its data appear after the following falling edge, so every SRAM wrapper captures read data in
+flops at the next rising edge. Seen from the logic, data requested in cycle c can be used in cycle c + 2. A read
+and a write of one address in the same cycle on the two ports give undefined read data, so the design never
+issues them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Port 0
+     - Port 1
+   * - Input buffer
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - stream writes, the second dechirp read during a load
+     - the first dechirp read
+   * - Working banks 0 to 3
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - dechirp, butterfly and peak writes
+     - butterfly, correlate and peak reads
+   * - Cross-spectrum banks 0 and 1
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - accumulate and clear writes
+     - accumulate reads and the peak unit's reads
+   * - Correlation map bank
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - peak unit writes
+     - APB reads
+
+The input buffer holds line slot s at words 256 s + n. The working banks hold two slots, so the load of line n + 1
+and the correlate of line n touch different slots. Line n uses slot n mod 2 (counted from line 0 of each
+iteration).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Bank of position
+     - Word address
+   * - Look L, position q
+     - 2 L + parity(q), the XOR of the seven bits of q
+     - 128 slot + (q >> 1)
+   * - Z, F and the inverse transform, position p
+     - 2 (p1 ^ p3 ^ p5) + (p0 ^ p2 ^ p4 ^ p6)
+     - 128 slot + 64 + (p >> 2)
+
+A butterfly's operands differ in exactly one bit, so the look mapping puts them in the two banks of their look.
+In the second mapping every bit of p changes the bank, even bits by 1 and odd bits by 2. The two butterflies of
+a cycle take positions that also differ in one bit of the other kind (bit b + 1 for an even stage bit b below 6,
+bit b - 1 otherwise), so their four operands lie in four banks. Writes go back in place, so they are
+conflict-free too. The peak unit's inverse transform uses the Z region of either slot, since no line is in flight
+then.
+
+One cross-spectrum bank accumulates the current iteration while the other keeps the best one, and a pointer swaps
+their roles when the current iteration becomes the best, so nothing is copied. The correlation map bank keeps 32
+lags of each of the eight iterations. It is not cleared at a start, so words of iterations that a run did not reach
+keep older contents.
+
+Butterfly pipeline
+==================
+
+The read-to-write latency of a butterfly is seven cycles, cut by logic depth so that no stage needs more than
+about 8.5 ns at ss_100C_1v60. The budget is the 12.5 ns period less 0.4 ns of uncertainty, the clock-to-output and
+setup of the flops and 5% of derate, which leaves about 10.5 ns, and a margin of 2 ns for wiring in the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register holds
+   * - 0
+     - read address at the bank pins
+   * - 1
+     - read data in the capture flops at the macro's read pins (half a cycle after the falling edge)
+   * - 2
+     - operands after the bank-to-unit select, and the twiddle
+   * - 3
+     - the twiddle products as carry-save partial sums
+   * - 4
+     - the product's final adder merged with the add, subtract, rounding and scaling
+   * - 5
+     - in the last look stage the squares of both parts as carry-save sums, else a plain register
+   * - 6
+     - the intensity's final adder, the ``INT_SHIFT`` shift and the saturation, with the write address and data
+   * - 7
+     - bank write
+
+Adders on these paths are log-depth. The capture flop has only the half cycle after the falling edge, about 5 ns at
+the slow corner once the macro's access time and the uncertainty are taken, so it sits within about 100 um of the
+macro's read pins.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - port ``clk``, at the southwest corner
+     - 12.5 ns (80 MHz), 50 ns in scan shift
+     - 0.4 ns, 50 ps
+   * - ``pclk``
+     - port ``pclk``, north edge, asynchronous to ``clk``
+     - 40 ns (25 MHz), 50 ns in scan shift
+     - 1.0 ns, 1.0 ns
+
+Setup is met at ss_100C_1v60, and hold at ss_100C_1v60 and ff_n40C_1v95, with extracted parasitics and 5% OCV. The
+insertion delay to every clock pin, SRAM clock pins included, is at most 3.5 ns, and the skew is at most 0.6 ns.
+Every crossing between ``pclk`` and ``clk`` is bounded by a maximum delay of 12.5 ns.
+
+``rst_n`` resets the core (``clk``) domain and ``presetn`` the APB (``pclk``) domain. Each asserts asynchronously
+and is released through a two-flop synchronizer of its own domain, so the domain leaves reset on the second rising
+edge of its clock after the port rises. Each reset must be held low for at least 200 ns, which is 16 ``clk``
+cycles and 5 ``pclk`` cycles. That covers the two synchronizers and the handshake: the APB side needs up to three
+``pclk`` cycles to see the core in reset and drop its request, and the core needs up to three ``clk`` cycles to see
+a request fall and drop its acknowledge.
+
+``rst_n`` alone returns every core register to its reset value, ends a run without a result, empties the line
+slots, holds ``in_ready``, ``res_valid`` and ``irq`` low, and clears ``res_data``. While it lasts, and until the APB
+side has seen the core leave reset, every APB access ends with ``PSLVERR`` and has no effect. SRAM contents are
+kept, so the correlation map still reads its older words.
+
+``presetn`` alone resets the APB side. An access that it interrupts takes effect exactly as issued or not at all,
+and the core registers keep their values. The core sees the request fall and drops its acknowledge well within the
+200 ns, so the first access after ``presetn`` proceeds normally.
+
+An APB access crosses by a four-phase handshake. The APB side loads the address, write data and direction into
+hold registers only while its request is low. These hold registers have no reset, so ``presetn`` cannot change
+them while the core samples them. The core captures them once, when it sees the synchronized request rise, makes
+the access, loads the read data into a hold register of its own and raises its acknowledge. The APB side ends the
+transfer when it sees the acknowledge, drops the request, and raises a new one only after the acknowledge has
+fallen.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 20 MHz.
+``scan_mode`` routes the reset ports straight to the flops, around their synchronizers, and the clock gates take
+``scan_en`` as their test enable. There are eight chains: chains 0 to 6 hold ``clk`` flops and chain 7 the
+``pclk`` flops, so no chain crosses a clock domain, and no chain starts or ends on a synchronizer's first stage.
+The RTL declares the scan ports, leaves ``scan_in`` unread and drives ``scan_out`` low. The flow replaces the flops
+by scan flops after the floorplan and stitches the chains by location after global placement.
+
+Clock gating
+------------
+
+The peak unit works for about 900 cycles of each iteration of roughly 51,000, so its registers sit behind a clock
+gate that is enabled from the end of an iteration's last correlate to the decision.
+
+Bright-target hooks
+===================
+
+The base revision ships without the bright-target rule but carries what the rule needs. ``CTRL`` bits 21 to 16 are
+reserved and read as zero. The correlate unit holds the line intensity sum LS as a named register, and the write
+enable of the cross-spectrum banks' port 0 during an accumulate is a single gate on which one more term can land.
+The floorplan leaves free sites and spare gates beside the correlate unit and the cross-spectrum banks.
+
+In the ECO revision ``CTRL`` bits 21 to 16 hold an exponent e. When e is not zero, a line whose LS is above 2^e is
+left out of the cross-spectrum sum (its accumulate writes are blocked), while it still counts in S1 and S2. The
+value 0 turns the rule off, so the reset value and software written for the base keep the base behaviour.
+
+Size
+====
+
+The planned size is 40,000 placed cells with ``BUTTERFLIES`` = 2 and about 33,000 with 1. A butterfly lane and a
+dechirp lane together are about 7,000 cells. The first synthesis sets the parameter to whichever value comes
+nearer 40,000, and the estimate is then corrected, never padded.
