@@ -56,6 +56,8 @@ part (Q) in bits 15 to 0.
      - 32 bits signed
    * - Contrast sums S1, S2
      - 32 and 48 bits unsigned
+   * - ``LINES``, ``MAX_ITER``, ``INT_SHIFT``
+     - 1 to 64, 1 to 8, 0 to 31
 
 The operators below are exact integer operations. ``>>>`` is an arithmetic shift right (rounding toward minus
 infinity), ``sat16`` clamps to -32,768 .. 32,767, ``sat32`` clamps to the signed 32-bit range, and ``bitrev7``
@@ -91,8 +93,10 @@ position q (0 .. 127) starts with x_L[bitrev7(q)].
 The first stage (span 1) has the twiddle one and is done in the dechirp unit without a multiplier. For the
 positions 2j and 2j + 1 (j = 0 .. 63), with a = x_L[bitrev7(2j)] and b = x_L[bitrev7(2j) + 64], each part is
 
-    out[2j]     = (a + b + 1) >>> 1
-    out[2j + 1] = (a - b + 1) >>> 1
+    out[2j]     = sat16((a + b + 1) >>> 1)
+    out[2j + 1] = sat16((a - b + 1) >>> 1)
+
+Only the second can leave the range, at a = 32,767 and b = -32,768.
 
 Butterfly
 ---------
@@ -159,7 +163,8 @@ After the correlate of the last line, the peak unit works on the current cross-s
    (0 for M = 0), and s = max(0, b - 15). Each word v becomes v16 = sat16((v + r) >>> s), with r = 2^(s-1) for
    s > 0 and r = 0 otherwise.
 #. Spectrum. P[k] = (v16 of the real word, v16 of the imaginary word) for k = 0 .. 64, with a zero imaginary part
-   at k = 0 and 64, and P[128 - k] = conj(P[k]) for k = 1 .. 63. P[k] is stored at position bitrev7(k).
+   at k = 0 and 64, and P[128 - k] = conj(P[k]) for k = 1 .. 63, where the negated imaginary part is
+   saturated (-(-32,768) becomes 32,767). P[k] is stored at position bitrev7(k).
 #. Inverse transform. Seven butterfly stages with inverse twiddles give c[l] at position l (0 .. 127). The lag
    lambda (-64 .. 63) is at position lambda mod 128, and its correlation value is the real part c_re.
 #. Correlation map. For lambda = -16 .. 15 the complete word c[lambda mod 128] is written to word
@@ -201,7 +206,14 @@ After the correlate of the last line, the peak unit works on the current cross-s
    iteration that met the drift rule, because a drift measured under the threshold is the stronger evidence
    that the rate is right, and the contrast of a uniform or saturated scene can fall slightly as focus improves.
 
-The rate of iteration 1 is ``RATE_INIT``. The contrast sums, the rate and the drift of each iteration are kept
+Because every iteration that goes on has raised the contrast, the best iteration is always the latest one
+before iteration i, so a contrast stop reports iteration i - 1 and a limit stop iteration i. For the same reason
+plain cross-multiplication gives the right answer in the decision: a zero S1 means a zero cross-spectrum, which
+stops the run on "no peak" first.
+
+The rate of iteration 1 is ``RATE_INIT``. A rate that is too high by dR gives a positive drift of about dR / 2^9
+(in the drift's units), since the two looks' centres are 128 samples apart. ``RATE_GAIN`` = -2^17 therefore
+corrects the whole measured error in one iteration, and -2^16 halves it each time. The contrast sums, the rate and the drift of each iteration are kept
 until the run ends, for the best iteration and the current one.
 
 Stopping on a framing error
@@ -211,6 +223,7 @@ Every line must end with ``in_last`` on its 256th sample and carry it on no othe
 comes early, late or not at all ends the run at the transfer that shows the error. The block drops ``in_ready``,
 abandons the line work in progress, empties both line slots and reports the stop reason "framing" with the best
 completed iteration's result (or ``RATE_INIT``, zero drift, zero sums and iteration 0 if none has completed).
+The iterations-run field counts the completed iterations.
 
 Replays and the sender
 ======================
