@@ -181,7 +181,8 @@ Result port
    * - 5
      - framing: a line broke the ``in_last`` rule
 
-The result registers and ``STATUS`` change in the same cycle as ``res_valid``, and ``IRQ.DONE`` is set then.
+The result registers change and ``IRQ.DONE`` is set in the same cycle as ``res_valid``. ``STATUS`` changes in the
+next cycle, together with ``BUSY``, so a read of ``STATUS`` never shows a mix of old and new fields.
 
 APB
 ===
@@ -197,7 +198,7 @@ An access ends with ``pslverr`` and has no effect when
 - it writes a read-only register or the map window,
 - it writes a configuration register (``CTRL``, ``LINES``, ``RATE_INIT``, ``RATE_GAIN``, ``DRIFT_THRESH``,
   ``INT_SHIFT``) while ``STATUS.BUSY`` is 1,
-- it writes ``LINES`` with a value outside 1 to 64,
+- it writes ``LINES`` with a word whose value, all 32 bits taken, is outside 1 to 64,
 - the core is in reset (see below).
 
 Registers

@@ -26,8 +26,8 @@ same block of lines again, starting with line 0. When the run ends the block pul
 on ``res_data``, updates the result registers and sets the interrupt status.
 
 An example: with ``LINES`` = 64 and a rate error that converges after three iterations, the block takes
-192 lines, spends about 800 cycles on each line and about 900 cycles on each peak evaluation, and returns the
-result about 157,000 cycles (2.0 ms) after the start, given a stream that never waits.
+192 lines, spends about 800 cycles on each line and about 610 cycles on each peak evaluation, and returns the
+result about 156,000 cycles (1.95 ms) after the start, given a stream that never waits.
 
 Number formats
 ==============
@@ -461,8 +461,8 @@ by scan flops after the floorplan and stitches the chains by location after glob
 Clock gating
 ------------
 
-The peak unit works for about 900 cycles of each iteration of roughly 51,000, so its registers sit behind a clock
-gate that is enabled from the end of an iteration's last correlate to the decision.
+The peak unit works for about 610 cycles of each iteration of roughly 51,000, so its registers sit behind a clock
+gate that is enabled only while a run starts, an evaluation runs or an abort is reported.
 
 Bright-target hooks
 ===================
