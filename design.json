@@ -46,6 +46,8 @@
   "bench": {
     "top": "are_tb",
     "files": [
+      "tb/are_tb_apb.sv",
+      "tb/are_tb_stream.sv",
       "tb/are_tb.sv"
     ],
     "inc": [],
@@ -54,7 +56,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=scene_positive",
+      "+test=scene_negative",
+      "+test=stalls +seed=7",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets +seed=3",
+      "+test=framing",
+      "+test=stop_rules",
+      "+test=map_read"
     ]
   },
   "spec": "doc/specification.rst",

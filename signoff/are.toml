@@ -1,0 +1,54 @@
+# Mirabilite-ARE, base revision
+include = "signoff/are.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/are/synth.v"
+odb = "build/are/final.odb"
+gds = "build/are/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Run-time LEF copies give the SRAM inputs antenna gate area
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_ram/addr0*", "*u_ram/addr1*", "*u_ram/wmask0*"]
+reason = "the SRAM views limit input slew to 0.04 ns, which no cell of the kit meets; the SDC's limit holds them"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses are word aligned, so the byte offset is ignored"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins; each reset asserts at once and releases through the synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan mode takes the reset ports straight to the flops, around their synchronizers"
