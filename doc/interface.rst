@@ -182,7 +182,9 @@ Result port
      - framing: a line broke the ``in_last`` rule
 
 The result registers change and ``IRQ.DONE`` is set in the same cycle as ``res_valid``. ``STATUS`` changes in the
-next cycle, together with ``BUSY``, so a read of ``STATUS`` never shows a mix of old and new fields.
+next cycle, together with ``BUSY``, so a read of ``STATUS`` never shows a mix of old and new fields. ``STOP`` and
+``FRAMING`` keep the values of the latest ended run until the next run ends, and ``DONE`` is cleared at a start.
+After a framing stop the iterations-run field counts only the completed iterations.
 
 APB
 ===

@@ -32,7 +32,7 @@ module are_trig_rom (
     assign mirror = 9'd256 - offset;
 
     // Quarter wave, entry j = C[j] for j = 0 .. 256
-    function [14:0] quarter;
+    function automatic [14:0] quarter;
         input [8:0] j;
         begin
             case (j)

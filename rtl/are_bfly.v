@@ -31,14 +31,14 @@ module are_bfly (
     localparam TREE_ROWS = 18;
     localparam TREE_WIDTH = 33;
 
-    function integer rows_after;
+    function automatic integer rows_after;
         input integer count;
         begin
             rows_after = 2 * (count / 3) + count % 3;
         end
     endfunction
 
-    function integer level_rows;
+    function automatic integer level_rows;
         input integer level;
         integer n;
         begin
@@ -49,7 +49,7 @@ module are_bfly (
         end
     endfunction
 
-    function integer level_base;
+    function automatic integer level_base;
         input integer level;
         integer n;
         begin
@@ -60,7 +60,7 @@ module are_bfly (
         end
     endfunction
 
-    function integer level_count;
+    function automatic integer level_count;
         input integer count;
         begin
             level_count = 0;
@@ -75,7 +75,7 @@ module are_bfly (
     localparam TREE_NODES = level_base(TREE_LEVELS) + 2;
 
     // Radix-4 Booth digits {negative, double, single} of a 16-bit signed value, digit i in bits 3i + 2 .. 3i
-    function [23:0] booth_digits;
+    function automatic [23:0] booth_digits;
         input [15:0] value;
         integer i;
         reg [16:0] padded;
@@ -92,7 +92,7 @@ module are_bfly (
     endfunction
 
     // Partial product of one digit with its sign bit inverted, which the row constant balances
-    function [16:0] booth_row;
+    function automatic [16:0] booth_row;
         input [15:0] multiplicand;
         input [2:0] digit;
         reg [16:0] selected;
@@ -104,7 +104,7 @@ module are_bfly (
     endfunction
 
     // Eight rows of one product at their places, each negative digit's +1 in the free bits of the next row
-    function [8*33-1:0] product_rows;
+    function automatic [8*33-1:0] product_rows;
         input [15:0] multiplicand;
         input [23:0] digits;
         integer i;
@@ -120,7 +120,7 @@ module are_bfly (
     endfunction
 
     // Row constant with the +1 of the last digit of both products
-    function [32:0] constant_row;
+    function automatic [32:0] constant_row;
         input first_negative;
         input second_negative;
         begin
@@ -130,7 +130,7 @@ module are_bfly (
 
     // sat16(x >>> 16) of a 33-bit sum, held as the sign and the low 15 bits inverted for a negative value,
     // which is the form the squares start from. Both saturated values have all low bits set in that form.
-    function [15:0] round_saturate;
+    function automatic [15:0] round_saturate;
         input [32:0] x;
         begin
             if (x[32] != x[31]) begin
@@ -142,7 +142,7 @@ module are_bfly (
     endfunction
 
     // Two's complement of both parts from their signs and inverted low bits
-    function [31:0] restore_parts;
+    function automatic [31:0] restore_parts;
         input [31:0] value;
         begin
             restore_parts = {value[31], value[30:16] ^ {15{value[31]}}, value[15], value[14:0] ^ {15{value[15]}}};
@@ -150,7 +150,7 @@ module are_bfly (
     endfunction
 
     // First operand scaled by 2^15, with 2^15 - 1 of the rounding in its free low bits
-    function [32:0] scaled_operand;
+    function automatic [32:0] scaled_operand;
         input [15:0] value;
         begin
             scaled_operand = {{2{value[15]}}, value, 15'h7fff};
@@ -158,7 +158,7 @@ module are_bfly (
     endfunction
 
     // x + y + z + 2 with one carry-save level, the two ones in the free carry bit and the carry-in
-    function [32:0] add_three;
+    function automatic [32:0] add_three;
         input [32:0] x;
         input [32:0] y;
         input [32:0] z;
@@ -174,7 +174,7 @@ module are_bfly (
     // Square of a 16-bit signed value in nine rows, from its sign and low bits y (inverted for a negative
     // value): x^2 = y^2 + 2y + 1 for a negative x. The folded array of y^2 packs into eight rows, the pairs of
     // distance d in row 0 (with the diagonal) for d = 2, in row (d + 1) / 2 for odd d and d / 2 - 1 for even d.
-    function [9*32-1:0] square_rows;
+    function automatic [9*32-1:0] square_rows;
         input [15:0] value;
         integer i;
         integer j;
@@ -199,7 +199,7 @@ module are_bfly (
     endfunction
 
     // min(32767, (sum of squares) >> INT_SHIFT); the saturation test masks the sum instead of shifting it
-    function [14:0] scaled_intensity;
+    function automatic [14:0] scaled_intensity;
         input [31:0] sum;
         input [4:0] shift;
         reg [31:0] shifted;

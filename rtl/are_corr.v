@@ -48,7 +48,7 @@ module are_corr (
     localparam SQUARE_KEPT = 4;
 
     // Radix-4 Booth digit {negative, double, single} of three multiplier bits
-    function [2:0] booth_digit;
+    function automatic [2:0] booth_digit;
         input [2:0] bits;
         begin
             booth_digit[2] = bits[2];
@@ -58,7 +58,7 @@ module are_corr (
     endfunction
 
     // Booth digits of a 17-bit look spectrum part, digit i in bits 3i + 2 .. 3i
-    function [26:0] booth_digits;
+    function automatic [26:0] booth_digits;
         input [16:0] value;
         integer i;
         reg [18:0] padded;
@@ -72,7 +72,7 @@ module are_corr (
 
     // Partial product of one digit at its place, with the +1 of the negative digit below
     // The row's sign bit is inverted instead of extended, and the constant row carries the extensions.
-    function [34:0] booth_row;
+    function automatic [34:0] booth_row;
         input [16:0] value;
         input [2:0] digit;
         input lower_negative;
@@ -91,7 +91,7 @@ module are_corr (
 
     // Square of a 15-bit intensity as eight rows: x_i (2^2i + sum over j > i of x_j 2^(i+j+1)), with
     // rows i and i + 8 packed into one word because they never overlap
-    function [31:0] square_row;
+    function automatic [31:0] square_row;
         input [14:0] value;
         input integer place;
         reg [31:0] lower;
@@ -109,7 +109,7 @@ module are_corr (
         end
     endfunction
 
-    function [31:0] sat32;
+    function automatic [31:0] sat32;
         input [32:0] value;
         begin
             if (value[32] != value[31]) begin

@@ -38,7 +38,7 @@ module are_dechirp #(
     localparam PRODUCT_KEPT = 3;
 
     // Radix-4 Booth digit {negative, double, single} of three multiplier bits
-    function [2:0] booth_digit;
+    function automatic [2:0] booth_digit;
         input [2:0] bits;
         begin
             booth_digit[2] = bits[2];
@@ -48,7 +48,7 @@ module are_dechirp #(
     endfunction
 
     // Booth digits of a 16-bit sample part, digit i in bits 3i + 2 .. 3i
-    function [23:0] booth_digits;
+    function automatic [23:0] booth_digits;
         input [15:0] value;
         integer i;
         reg [16:0] padded;
@@ -62,7 +62,7 @@ module are_dechirp #(
 
     // Partial product of one digit at its place, with the +1 of the negative digit below
     // The row's sign bit is inverted instead of extended, and the constant row carries the extensions.
-    function [31:0] booth_row;
+    function automatic [31:0] booth_row;
         input [15:0] value;
         input [2:0] digit;
         input lower_negative;
@@ -79,7 +79,7 @@ module are_dechirp #(
         end
     endfunction
 
-    function [15:0] sat16;
+    function automatic [15:0] sat16;
         input [16:0] value;
         begin
             if (value[16] != value[15]) begin

@@ -37,7 +37,7 @@ module are_inbuf #(
     input  wire [31:0] ram_p1_rdata
 );
 
-    function [5:0] bitrev6;
+    function automatic [5:0] bitrev6;
         input [5:0] value;
         integer i;
         begin

@@ -89,7 +89,7 @@ module are_peak (
     localparam [6:0] MULTIPLY_STEPS = 7'd48;
     localparam [6:0] COMPARE_STEPS  = 7'd112;
 
-    function [6:0] bitrev7;
+    function automatic [6:0] bitrev7;
         input [6:0] index;
         integer bit_index;
         begin
@@ -99,7 +99,7 @@ module are_peak (
         end
     endfunction
 
-    function [5:0] bit_length;
+    function automatic [5:0] bit_length;
         input [31:0] value;
         integer bit_index;
         begin

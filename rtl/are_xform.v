@@ -68,7 +68,7 @@ module are_xform #(
     localparam [2:0] SOURCE_Z_A = 3'd4;
     localparam [2:0] SOURCE_Z_B = 3'd5;
 
-    function [6:0] bitrev7;
+    function automatic [6:0] bitrev7;
         input [6:0] value;
         integer i;
         begin
@@ -79,7 +79,7 @@ module are_xform #(
     endfunction
 
     // Bank of a Z-array position: odd bits give bank bit 1, even bits bank bit 0
-    function [1:0] z_bank;
+    function automatic [1:0] z_bank;
         input [6:0] position;
         begin
             z_bank = {position[1] ^ position[3] ^ position[5], position[0] ^ position[2] ^ position[4] ^ position[6]};
@@ -87,7 +87,7 @@ module are_xform #(
     endfunction
 
     // Word of a Z-array position within its slot
-    function [6:0] z_word;
+    function automatic [6:0] z_word;
         input [6:0] position;
         begin
             z_word = {2'b10, position[6:2]};
@@ -95,7 +95,7 @@ module are_xform #(
     endfunction
 
     // Index with a zero inserted at bit b
-    function [6:0] insert_zero;
+    function automatic [6:0] insert_zero;
         input [5:0] index;
         input [2:0] b;
         reg [6:0] below;
@@ -106,7 +106,7 @@ module are_xform #(
     endfunction
 
     // Index with zeros inserted at bits low and low + 1
-    function [6:0] insert_two_zeros;
+    function automatic [6:0] insert_two_zeros;
         input [4:0] index;
         input [2:0] low;
         reg [6:0] below;
@@ -120,7 +120,7 @@ module are_xform #(
     // span 2^b pairs position p with p + 2^b, and unit u works on look u in banks 2u and 2u + 1 by parity.
     // An intensity stage takes two butterflies a cycle whose positions also differ in the partner bit
     // (b + 1 for even b below 6, else b - 1), so that their four operands fall in four banks.
-    function [23:0] lane_access;
+    function automatic [23:0] lane_access;
         input       intensity;
         input [2:0] stage;
         input [6:0] step;
@@ -162,7 +162,7 @@ module are_xform #(
     endfunction
 
     // Next step of a pass counter {active, intensity, stage, step}
-    function [11:0] advance;
+    function automatic [11:0] advance;
         input       intensity;
         input [2:0] stage;
         input [6:0] step;
@@ -178,7 +178,7 @@ module are_xform #(
     endfunction
 
     // Step count from the start of a line
-    function integer pass_position;
+    function automatic integer pass_position;
         input       intensity;
         input [2:0] stage;
         input [6:0] step;
@@ -191,8 +191,6 @@ module are_xform #(
         end
     endfunction
 
-    integer k;
-    integer u;
     genvar lane;
 
     // Transform requests
@@ -278,7 +276,7 @@ module are_xform #(
     reg [6*LANES-1:0]  read_twiddle;
 
     always @(*) begin
-        for (u = 0; u < LANES; u = u + 1) begin
+        for (integer u = 0; u < LANES; u = u + 1) begin
             read_step_access[24*u +: 24] = lane_access(read_intensity, read_stage, read_step, u[0]);
         end
     end
@@ -292,7 +290,7 @@ module are_xform #(
     end
 
     always @(posedge clk) begin
-        for (u = 0; u < LANES; u = u + 1) begin
+        for (integer u = 0; u < LANES; u = u + 1) begin
             read_bank_a[2*u +: 2] <= read_step_access[24*u + 22 +: 2];
             read_bank_b[2*u +: 2] <= read_step_access[24*u + 20 +: 2];
             read_word_a[7*u +: 7] <= read_step_access[24*u + 13 +: 7];
@@ -309,9 +307,9 @@ module are_xform #(
 
     always @(*) begin
         external_read_bank = corr_rd_en ? z_bank(corr_rd_pos) : z_bank(peak_rd_pos);
-        for (k = 0; k < 4; k = k + 1) begin
+        for (integer k = 0; k < 4; k = k + 1) begin
             read_address[8*k +: 8] = 8'd0;
-            for (u = 0; u < LANES; u = u + 1) begin
+            for (integer u = 0; u < LANES; u = u + 1) begin
                 read_sources[SOURCES*k + 2*u] = read_valid && read_bank_a[2*u +: 2] == k[1:0];
                 read_sources[SOURCES*k + 2*u + 1] = read_valid && read_bank_b[2*u +: 2] == k[1:0];
                 if (read_sources[SOURCES*k + 2*u]) begin
@@ -427,13 +425,13 @@ module are_xform #(
     reg [11:0]          write_from;
 
     always @(*) begin
-        for (u = 0; u < LANES; u = u + 1) begin
+        for (integer u = 0; u < LANES; u = u + 1) begin
             write_step_access[24*u +: 24] = lane_access(write_intensity, write_stage, write_step, u[0]);
         end
         z_pass = write_active && !write_intensity && write_stage == 3'd6;
         z_write = z_pass && (LANES == 2 || write_step[0]);
         z_position = bitrev7({1'b0, write_step[PHASES-1 +: 6]});
-        for (k = 0; k < 4; k = k + 1) begin
+        for (integer k = 0; k < 4; k = k + 1) begin
             write_sources[SOURCES*k +: SOURCES] = {SOURCES{1'b0}};
             write_target[8*k +: 8] = 8'd0;
             write_from[3*k +: 3] = 3'd0;
@@ -443,7 +441,7 @@ module are_xform #(
                 write_target[8*k +: 8] = {transform_slot, z_word(z_position)};
                 write_from[3*k +: 3] = write_sources[SOURCES*k + 2*LANES] ? SOURCE_Z_A : SOURCE_Z_B;
             end else begin
-                for (u = 0; u < LANES; u = u + 1) begin
+                for (integer u = 0; u < LANES; u = u + 1) begin
                     write_sources[SOURCES*k + 2*u] = write_active && write_step_access[24*u + 22 +: 2] == k[1:0];
                     write_sources[SOURCES*k + 2*u + 1] = write_active && write_step_access[24*u + 20 +: 2] == k[1:0];
                     if (write_sources[SOURCES*k + 2*u]) begin
@@ -533,7 +531,7 @@ module are_xform #(
 
     always @(*) begin
         even_bank = {dc_wr_look, ^dc_wr_addr[5:0]};
-        for (k = 0; k < 4; k = k + 1) begin
+        for (integer k = 0; k < 4; k = k + 1) begin
             external_sources[3*k] = dc_wr_valid && even_bank == k[1:0];
             external_sources[3*k + 1] = dc_wr_valid && (even_bank ^ 2'd1) == k[1:0];
             external_sources[3*k + 2] = peak_wr_en && z_bank(peak_wr_pos) == k[1:0];
@@ -558,7 +556,7 @@ module are_xform #(
     end
 
     always @(posedge clk) begin
-        for (k = 0; k < 4; k = k + 1) begin
+        for (integer k = 0; k < 4; k = k + 1) begin
             if (write_enable[k]) begin
                 bank_p0_addr[8*k +: 8] <= write_address[8*k +: 8];
                 bank_p0_wdata[32*k +: 32] <= transform_results[32*write_source[3*k +: 3] +: 32];
@@ -593,7 +591,7 @@ module are_xform #(
 
     always @(posedge clk) begin
         if (rst_n) begin
-            for (k = 0; k < 4; k = k + 1) begin
+            for (integer k = 0; k < 4; k = k + 1) begin
                 // One access per bank port and cycle
                 assert ((read_sources[SOURCES*k +: SOURCES] & (read_sources[SOURCES*k +: SOURCES] - 1'b1)) == 0);
                 assert ((write_sources[SOURCES*k +: SOURCES] & (write_sources[SOURCES*k +: SOURCES] - 1'b1)) == 0);
