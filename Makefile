@@ -11,6 +11,7 @@ include tb/bench.mk
 include tests/unit/xform.mk
 include tests/unit/line.mk
 include tests/unit/ctrl.mk
+include scripts/checks.mk
 
 .PHONY: help model-check cases trig-rom unit function ci signoff-function
 

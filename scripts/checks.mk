@@ -1,0 +1,93 @@
+# are: scan shift, four-state and clock tree checks, each with the planted faults it must catch
+
+THREADS ?= 4
+OPENROAD ?= openroad -no_splash -exit
+CHECKS_BUILD := build/checks
+export THREADS
+
+# Databases
+# The stitched placement serves until the flow writes its final database, which then takes its place here.
+CHECK_FINAL_DB ?= build/are/scan_stitch.odb
+SCAN_DB ?= $(CHECK_FINAL_DB)
+SCAN_CHAINS ?= build/are/scan_chains.txt
+FOUR_STATE_NETLISTS ?= build/are/synth.v $(CHECK_FINAL_DB)
+CLOCK_DB ?= build/are/cts.odb
+CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# SPEF of the clock database, {corner} for each corner's file; empty estimates the wires from placement
+CLOCK_SPEF ?=
+CLOCK_NO_TREE_DB ?= build/are/scan_stitch.odb
+
+.PHONY: check-scan check-scan-fault check-four-state check-four-state-fault check-clock-tree check-clock-tree-fault
+.PHONY: checks checks-fault
+
+# Results of a run: its log, its verdict lines, and its exit status
+define checks_run
+$(1) > $(2) 2>&1; result=$$?; grep -E "^(MISS|PASS|FAIL|REPORT|FIGURE)" $(2); test $$result -eq 0
+endef
+
+# A planted fault: the run must fail, and name every key listed in its case
+define checks_fault
+mkdir -p $(dir $(2)); \
+if $(1) > $(2) 2>&1; then echo "$(3): passed, but must fail"; exit 1; fi; \
+for key in $(4); do grep -q "^MISS $$key:" $(2) || { echo "$(3): $$key not caught, see $(2)"; exit 1; }; done; \
+echo "$(3): caught $(4)"
+endef
+
+check-scan: $(SCAN_DB) $(SCAN_CHAINS)
+	@mkdir -p $(CHECKS_BUILD)/scan
+	@$(call checks_run,SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(CHECKS_BUILD)/scan \
+	    $(OPENROAD) scripts/scan_shift.tcl,$(CHECKS_BUILD)/scan/scan_shift.log)
+
+# make check-scan-fault: a chain cut in a copy of the design, and a flip-flop that loses its scan enable
+SCAN_FAULTS := tests/cases/scan_chain_cut.tcl tests/cases/scan_enable_lost.tcl
+check-scan-fault: $(SCAN_DB) $(SCAN_CHAINS) $(SCAN_FAULTS)
+	@for case in $(SCAN_FAULTS); do \
+	    name=$$(basename $$case .tcl); \
+	    $(call checks_fault,SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(CHECKS_BUILD)/scan_fault/$$name \
+	        SCAN_CASE=$$case $(OPENROAD) scripts/scan_shift.tcl,$(CHECKS_BUILD)/scan_fault/$$name.log,$$name, \
+	        $$(sed -n 's/^# expect: //p' $$case)) || exit 1; \
+	done
+
+check-four-state: $(FOUR_STATE_NETLISTS)
+	@status=0; for netlist in $(FOUR_STATE_NETLISTS); do \
+	    name=$$(basename $$netlist | tr . _); \
+	    mkdir -p $(CHECKS_BUILD)/four_state/$$name; \
+	    echo "four_state: $$netlist"; \
+	    $(call checks_run,FOUR_STATE_NETLIST=$$netlist FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state/$$name \
+	        $(OPENROAD) scripts/four_state.tcl,$(CHECKS_BUILD)/four_state/$$name/four_state.log) || status=1; \
+	done; exit $$status
+
+# make check-four-state-fault: in_ready forced unknown after the reset, on the synthesized netlist
+FOUR_STATE_FAULT := tests/cases/four_state_in_ready_x.v
+check-four-state-fault: build/are/synth.v $(FOUR_STATE_FAULT)
+	@$(call checks_fault,FOUR_STATE_NETLIST=build/are/synth.v FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state_fault \
+	    FOUR_STATE_FAULT=$(FOUR_STATE_FAULT) $(OPENROAD) scripts/four_state.tcl, \
+	    $(CHECKS_BUILD)/four_state_fault/four_state.log,four_state_in_ready_x,$$(sed -n 's/^\/\/ expect: //p' $(FOUR_STATE_FAULT)))
+
+# Every mode at every corner, each in a session of its own
+check-clock-tree: $(CLOCK_DB)
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    $(call checks_run,CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF='$(CLOCK_SPEF)' CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	        CLOCK_BUILD=$(CHECKS_BUILD)/clock $(OPENROAD) scripts/clock_tree.tcl, \
+	        $(CHECKS_BUILD)/clock/$$mode.$$corner.log) || status=1; \
+	done; done; exit $$status
+
+# make check-clock-tree-fault: an SRAM clock pin moved to the unbuffered root, a clock-path slew limit that no
+# tree meets, and a database without a tree
+CLOCK_FAULT_CASE := tests/cases/clock_sram_unbuffered.tcl
+CLOCK_FAULT_SDC := tests/cases/clock_slew_limit.sdc
+CLOCK_FAULT_RUN := CLOCK_MODE=func CLOCK_CORNER=ss_100C_1v60 CLOCK_BUILD=$(CHECKS_BUILD)/clock_fault
+check-clock-tree-fault: $(CLOCK_DB) $(CLOCK_NO_TREE_DB) $(CLOCK_FAULT_CASE) $(CLOCK_FAULT_SDC)
+	@$(call checks_fault,$(CLOCK_FAULT_RUN) CLOCK_DB=$(CLOCK_DB) CLOCK_CASE=$(CLOCK_FAULT_CASE) \
+	    $(OPENROAD) scripts/clock_tree.tcl,$(CHECKS_BUILD)/clock_fault/sram_unbuffered.log,clock_sram_unbuffered, \
+	    $$(sed -n 's/^# expect: //p' $(CLOCK_FAULT_CASE)))
+	@$(call checks_fault,$(CLOCK_FAULT_RUN) CLOCK_DB=$(CLOCK_DB) CLOCK_EXTRA_SDC=$(CLOCK_FAULT_SDC) \
+	    $(OPENROAD) scripts/clock_tree.tcl,$(CHECKS_BUILD)/clock_fault/slew_limit.log,clock_slew_limit, \
+	    $$(sed -n 's/^# expect: //p' $(CLOCK_FAULT_SDC)))
+	@$(call checks_fault,$(CLOCK_FAULT_RUN) CLOCK_DB=$(CLOCK_NO_TREE_DB) \
+	    $(OPENROAD) scripts/clock_tree.tcl,$(CHECKS_BUILD)/clock_fault/no_tree.log,no_tree,clock_tree)
+
+checks: check-scan check-four-state check-clock-tree
+checks-fault: check-scan-fault check-four-state-fault check-clock-tree-fault
