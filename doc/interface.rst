@@ -191,7 +191,7 @@ APB
 
 The block is an APB slave with wait states. An access starts with ``psel`` high and ``penable`` low for one
 ``pclk`` cycle, and continues with both high until ``pready`` is high, which happens within 16 ``pclk`` cycles.
-``prdata`` and ``pslverr`` are valid in that cycle. Because each access crosses to the core clock and back, it
+``prdata`` and ``pslverr`` are valid in that cycle, and ``pslverr`` is low in every cycle in which ``pready`` is low. Because each access crosses to the core clock and back, it
 takes about five ``pclk`` cycles.
 
 An access ends with ``pslverr`` and has no effect when

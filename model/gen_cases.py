@@ -104,6 +104,62 @@ def square_tone_line(rng, rate):
     return line
 
 
+def strong_tone_line(rng, rate):
+    # One strong and one weak tone per look, with the chirp applied, so that the look outputs reach bit 14
+    line = []
+    for look in (0, 1):
+        tones = [(rng.randint(0, 127), rng.randint(0, 1023), rng.randint(20000, 31000)),
+                 (rng.randint(0, 127), rng.randint(0, 1023), rng.randint(300, 1500))]
+        for r in range(model.LOOK_LENGTH):
+            real = 0
+            imaginary = 0
+            for tone, offset, amplitude in tones:
+                index = (8 * tone * r + offset) % 1024
+                real += (amplitude * model.COSINE[index] + (1 << 14)) >> 15
+                imaginary += (amplitude * model.SINE[index] + (1 << 14)) >> 15
+            m = model.LOOK_LENGTH * look + r - 128
+            chirp_index = ((rate * m * m) % (1 << 32)) >> 22
+            line.append(tuple(model.sat16(part) for part in rotate((real, imaginary), chirp_index)))
+    return line
+
+
+# Dechirp products sit exactly on a rounding step or one below it, so that the last bit of every product counts
+ROUNDING_STEP = 1 << 15
+
+
+def on_rounding_edge(product):
+    return (product + (1 << 14)) % ROUNDING_STEP in (0, ROUNDING_STEP - 1)
+
+
+def nearest_lift(value):
+    value %= ROUNDING_STEP
+    return value if value <= ROUNDING_STEP // 2 else value - ROUNDING_STEP
+
+
+def rounding_edge_line(rng, rate):
+    # Solves both products modulo 2^15 where C^2 + S^2 is odd, else the imaginary one where C is odd.
+    line = []
+    for n in range(model.LINE_LENGTH):
+        index = ((rate * (n - 128) ** 2) % (1 << 32)) >> 22
+        c = model.COSINE[index]
+        s = model.SINE[index]
+        target_re = rng.choice((0, ROUNDING_STEP - 1)) - (1 << 14)
+        target_im = rng.choice((0, ROUNDING_STEP - 1)) - (1 << 14)
+        determinant = c * c + s * s
+        if determinant % 2 == 1:
+            inverse = pow(determinant, -1, ROUNDING_STEP)
+            real = nearest_lift((c * target_re - s * target_im) * inverse)
+            imaginary = nearest_lift((s * target_re + c * target_im) * inverse)
+        elif c % 2 == 1:
+            real = rng.randint(-16384, 16384)
+            imaginary = nearest_lift((target_im + real * s) * pow(c, -1, ROUNDING_STEP))
+        else:
+            real = rng.randint(-16384, 16384)
+            imaginary = rng.randint(-16384, 16384)
+        line.append((real, imaginary))
+    return line
+
+
 # Cases
 
 @dataclass
@@ -215,6 +271,24 @@ def build_cases():
          square_tone_line(rng, TRUE_RATE)],
         model.STOP_CONTRAST, 2, 1))
 
+    rng = random.Random(17)
+    cases.append(Case(
+        "rounding_edges",
+        "dechirp products on a rounding step or one below it, so that one step of the last bit of any product "
+        "moves S1, MAX_ITER = 1",
+        model.Config(lines=4, rate_init=TRUE_RATE, rate_gain=HALF_GAIN, drift_thresh=0, int_shift=8, max_iter=1),
+        [rounding_edge_line(rng, TRUE_RATE) for _ in range(4)],
+        model.STOP_LIMIT, 1, 1))
+
+    rng = random.Random(18)
+    cases.append(Case(
+        "strong_tones",
+        "one strong tone per look takes the look outputs above 2^14, INT_SHIFT = 15 keeps the intensities "
+        "below the clamp, MAX_ITER = 1",
+        model.Config(lines=12, rate_init=TRUE_RATE, rate_gain=HALF_GAIN, drift_thresh=0, int_shift=15, max_iter=1),
+        [strong_tone_line(rng, TRUE_RATE) for _ in range(12)],
+        model.STOP_LIMIT, 1, 1))
+
     rng = random.Random(16)
     cases.append(Case(
         "full_block",
@@ -267,6 +341,32 @@ def saturation_counts(case):
     return counts
 
 
+def dechirp_products(line, rate):
+    products = []
+    for n, (x_re, x_im) in enumerate(line):
+        index = ((rate * (n - 128) ** 2) % (1 << 32)) >> 22
+        c = model.COSINE[index]
+        s = model.SINE[index]
+        products.append((x_re * c + x_im * s, x_im * c - x_re * s))
+    return products
+
+
+def stepped_s1(case, half, part, step):
+    # S1 of iteration 1 with one step added to product part of every sample in half 0 or 1 of each look
+    config = case.config
+    total = 0
+    for line in case.block[:config.lines]:
+        dechirped = []
+        for n, product in enumerate(dechirp_products(line, config.rate_init)):
+            moved = list(product)
+            if (n % model.LOOK_LENGTH) // 64 == half:
+                moved[part] += step
+            dechirped.append(tuple(model.sat16((value + (1 << 14)) >> 15) for value in moved))
+        spectra = [model.look_transform(model.first_stage(dechirped, look)) for look in (0, 1)]
+        total += model.line_sum(*(model.intensities(spectrum, config.int_shift) for spectrum in spectra))
+    return total
+
+
 def check_case(case, result):
     notes = []
     failures = []
@@ -313,6 +413,30 @@ def check_case(case, result):
         if min(counts.values()) == 0:
             failures.append(f"a clamp is not reached: {counts}")
         notes.append("clamps in iteration 1: " + ", ".join(f"{name} {count}" for name, count in counts.items()))
+    if case.name == "rounding_edges":
+        products = [product for line in case.block[:case.config.lines]
+                    for product in dechirp_products(line, case.config.rate_init)]
+        edges = [sum(on_rounding_edge(product[part]) for product in products) for part in (0, 1)]
+        if edges[0] < len(products) // 2 or edges[1] < 3 * len(products) // 4:
+            failures.append(f"only {edges} of {len(products)} products are on a rounding edge")
+        unmoved = [(half, part, step) for half in (0, 1) for part in (0, 1) for step in (-1, 1, 2)
+                   if stepped_s1(case, half, part, step) == result.iterations[0].s1]
+        if unmoved:
+            failures.append(f"steps (half, part, step) {unmoved} leave S1 unchanged")
+        notes.append(f"products on a rounding edge: {edges[0]} real and {edges[1]} imaginary of {len(products)}")
+    if case.name == "strong_tones":
+        parts = []
+        clamped = 0
+        for line in case.block[:case.config.lines]:
+            dechirped = model.dechirp(line, case.config.rate_init)
+            for look in (0, 1):
+                spectrum = model.look_transform(model.first_stage(dechirped, look))
+                parts += [abs(part) for value in spectrum for part in value]
+                clamped += sum((re * re + im * im) >> case.config.int_shift > 32767 for re, im in spectrum)
+        high = sum(part >= 1 << 14 for part in parts)
+        if high == 0 or clamped:
+            failures.append(f"{high} look output parts at 2^14 or above, {clamped} clamped intensities")
+        notes.append(f"look output parts at 2^14 or above: {high}, clamped intensities: {clamped}")
     if case.name == "full_block":
         largest = max(iteration.largest_sum for iteration in result.iterations)
         if largest >= (1 << 31) // 2:

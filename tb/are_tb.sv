@@ -1616,7 +1616,7 @@ module are_tb;
         run_loaded_case(1, 0, "clean run after the framing errors");
     endtask
 
-    // Stopping rules at their edges
+    // Stopping rules at their edges, then the datapath's clamps and rounding steps
     task automatic test_stop_rules();
         load_case("zero_block");
         run_loaded_case(1, 0, "all-zero block");
@@ -1632,12 +1632,19 @@ module are_tb;
         run_loaded_case(1, 0, "iteration limit");
         load_case("full_scale");
         run_loaded_case(1, 0, "full-scale samples");
+        load_case("rounding_edges");
+        run_loaded_case(1, 0, "dechirp products on rounding steps");
+        load_case("strong_tones");
+        run_loaded_case(1, 0, "strong tones");
     endtask
 
     // Map reads during the peak unit's writes: each read returns the old word or the new one
     int map_reads_between = 0;
 
-    task automatic poll_map(input int rotation, input string where);
+    // Lag index that every read of a run takes, or -1 for a new lag at each read
+    localparam int ROTATE_LAGS = -1;
+
+    task automatic poll_map(input int rotation, input int fixed_lag, input string where);
         logic [31:0] data;
         logic [31:0] fresh;
         bit error;
@@ -1662,7 +1669,7 @@ module are_tb;
                                    register_name(r), data, reg_value[r], fresh));
                 end
             end else if (j >= 1 && j <= run_outcome.iterations && stream.transfers % (case_lines * SAMPLES) == 0) begin
-                lag = (rotation + count) % 32;
+                lag = fixed_lag == ROTATE_LAGS ? (rotation + count) % 32 : fixed_lag;
                 w = 32 * (j - 1) + lag;
                 fresh = record_map(run_first + j - 1, lag);
                 bus_access(0, ADDR_CMAP + 12'(4 * w), 32'd0, data, error, completed);
@@ -1692,7 +1699,16 @@ module are_tb;
             where = $sformatf("map reads during the write, trial %0d", trial);
             load_case(names[trial % 2]);
             start_run(1, int'(case_config[5]), case_config[3][15:0], 1, 0, trial, FAULT_NONE, 0, 0, 0, where);
-            poll_map(2 * trial, where);
+            poll_map(2 * trial, ROTATE_LAGS, where);
+            finish_run(0, 1, where);
+        end
+
+        // Every read on one edge word of the window, so that some read falls in any stretch of the write burst
+        for (int trial = 0; trial < 4; trial++) begin
+            where = $sformatf("map reads of lag %0d during the write, %s", trial < 2 ? -16 : 15, names[trial % 2]);
+            load_case(names[trial % 2]);
+            start_run(1, int'(case_config[5]), case_config[3][15:0], 1, 0, trial, FAULT_NONE, 0, 0, 0, where);
+            poll_map(0, trial < 2 ? 0 : 31, where);
             finish_run(0, 1, where);
         end
         $display("map reads that returned the new word: %0d", map_reads_between);
