@@ -1,0 +1,47 @@
+# are: fill, final checks and the final database, DEF and netlist
+source flow/are/settings.tcl
+source flow/lib/flow.tcl
+
+set ::clock_tree_built 1
+flow_open route
+set block [ord::get_db_block]
+
+# Fill
+# Plain fill cells only, since decap cells placed after routing can break spacing to the wires.
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_masters
+global_connect
+
+# Final checks
+set failures {}
+if {[catch {check_placement} message]} {
+    lappend failures "placement: $message"
+}
+foreach net [list $supply_net $ground_net] {
+    if {![check_power_grid -net $net]} {
+        lappend failures "$net is not in one piece"
+    }
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && \
+            [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    lappend failures "$unrouted nets without wires"
+}
+if {[llength $failures]} {
+    write_db $build_dir/final-failed.odb
+    flow_fail "finish: [join $failures {, }]"
+}
+
+# Antennas are left to sign-off, and the count is shown here
+puts "finish: [check_antennas] antenna violations"
+
+# Final views
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_masters $build_dir/final.v
+puts "finish: final database, DEF and netlist written"

@@ -1,0 +1,53 @@
+# are: hand-off views, with VIEW_CORNER for one corner's SPEF and Liberty or VIEW_MODE for one mode's SDC
+source flow/are/settings.tcl
+source flow/lib/flow.tcl
+
+set out [expr {[info exists ::env(ARE_HANDOFF)] ? $::env(ARE_HANDOFF) : "build/handoff"}]
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+set mode [expr {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne "" ? $::env(VIEW_MODE) : "func"}]
+file mkdir $out
+set_thread_count $threads
+set ::clock_tree_built 1
+
+# Timing views of one corner
+# The platform's extraction rules have one corner, so every corner's SPEF comes from the same rules and
+# the corners differ in their cell Liberty only.
+if {$corner ne ""} {
+    define_corners $corner
+    read_liberty -corner $corner [kit_cell_lib $corner]
+    foreach master $sram_masters {
+        read_liberty -corner $corner [kit_sram_lib $master]
+    }
+    read_db $build_dir/final.odb
+    flow_read_sdc constraints/$mode.sdc
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+    write_spef $out/are_$corner.spef
+    read_spef $out/are_$corner.spef
+
+    # The model would count the SDC's input driver into every arc, so the inputs are driven ideally here.
+    set_drive 0 [all_inputs]
+    write_timing_model -library_name are_$corner -cell_name are $out/are_$corner.lib
+    puts "views: $corner SPEF and Liberty written"
+    exit
+}
+
+# Abstract, netlist and constraints of one mode
+flow_read_liberty
+read_db $build_dir/final.odb
+flow_read_sdc constraints/$mode.sdc
+write_sdc -no_timestamp $out/are_$mode.sdc
+if {$mode eq "func"} {
+    write_abstract_lef -bloat_occupied_layers $out/are.lef
+    set physical {}
+    foreach master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
+        set name [$master getName]
+        if {[string match *__fill_* $name] || $name eq $kit_tap_master} {
+            lappend physical $name
+        }
+    }
+    write_verilog -remove_cells $physical $out/are.v
+    puts "views: abstract, netlist and $mode constraints written"
+} else {
+    puts "views: $mode constraints written"
+}
