@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and working concrete cases
 through it. Each row gives the failing case that was shown, its severity, the fix now in the specification (or
 why there is none), and the test or run that covers it. A row stays open until its test or run has passed on the
-design; the status column says where each stands.
+design, and the status column says where each stands at the commit that last changed this table.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +24,13 @@ design; the status column says where each stands.
      - Four-phase handshake. The hold registers have no reset and load only while the request is low; the core
        captures them once at the synchronized request.
      - bench runs ``reset_core`` and ``reset_apb`` (each reset in every clk cycle of a read and of a write)
-     - open
+     - passed
    * - DR-2
      - The third iteration accumulates into a cross-spectrum bank that still holds the first iteration's sum.
      - high
      - The current bank is cleared by 128 zero writes during the load of each iteration's first line.
      - bench runs ``rate_pos`` and ``rate_neg`` (three or more iterations, each compared), gate-level runs
-     - open
+     - bench passed; gate level not run
    * - DR-3
      - The intensity step needs about 14.7 ns at ss_100C_1v60 against about 10.5 ns available.
      - high
@@ -43,7 +43,7 @@ design; the status column says where each stands.
      - Height from the rows, width from the area, the correlate and peak unit in the spine, regions sized for
        about 60%, tracks of every channel counted.
      - floorplan check (region density, channel tracks), first global route's congestion map in runs/
-     - open
+     - open, channels over capacity
    * - DR-5
      - The bright-target exponent 0 would exclude every line.
      - high
@@ -56,7 +56,7 @@ design; the status column says where each stands.
      - ``in_ready`` is low while idle and between iterations until the decision; a start empties the slots; a
        framing error ends the run with its own stop reason and an interrupt.
      - bench run ``framing`` (stop and restart, ``rst_n`` in mid-line, ``in_last`` early, late and missing)
-     - open
+     - passed
    * - DR-7
      - An all-zero block divides by zero, and equal contrasts, the first iteration and a drift exactly at the
        threshold were undefined.
@@ -65,14 +65,14 @@ design; the status column says where each stands.
        peak", an equal contrast is not rising, and the threshold is strict.
      - bench run ``edges`` (all-zero block, flat correlation, drift at and above the threshold, equal contrasts,
        iteration limit)
-     - open
+     - passed
    * - DR-8
      - An APB read of a map word meets the peak unit's write of the same word, and the macro returns undefined
        data.
      - medium
      - On an address match the read is held for one cycle and returns the new word.
      - bench run ``map`` (reads of every word during the write burst)
-     - open
+     - passed
    * - DR-9
      - A tree with 4 ns of insertion delay or 0.9 ns of skew passes sign-off, because the command's clock figures
        leave out the SRAM clock pins.
@@ -80,21 +80,22 @@ design; the status column says where each stands.
      - No change to the limits. A project script measures insertion delay and skew with the SRAM clock pins at
        every corner and fails ``make signoff`` on a miss; the trunk runs along the south and west channels.
      - clock script on the first clock tree, figures in runs/
-     - open
+     - open, first tree missed
    * - DR-10
      - The cells limit of 80,000 lets a netlist of 120,000 cells pass the size check.
      - medium
-     - None to the limit, which is a ceiling. The planned size is judged at the first synthesis, where the
-       sizing parameter is set.
+     - None to the limit, which is a ceiling. The planned size is judged at the first synthesis. It gave 49,316
+       cells with two butterflies and 35,047 with one, and two are kept because only they meet the goal of 800
+       cycles a line.
      - first synthesis cell count and the sizing decision in runs/ and the README
-     - open
+     - decided, runs/synth_01
    * - DR-11
      - In scan shift, ``pclk`` had 50 ps of hold uncertainty and the APB ports 10 ns, both easier than the
        requirements.
      - low
      - ``pclk`` keeps 1.0 ns uncertainty and the APB ports 22 ns in both modes.
      - the sign-off sdc check in both modes
-     - open
+     - passed in the early run
    * - DR-12
      - A sender that leaves a sample of the old block offered at the end of a run has it taken as line 0 of the
        next run; after a framing stop the sender may resume in mid-block.
@@ -103,7 +104,7 @@ design; the status column says where each stands.
        ``res_valid`` and to offer line 0 only after a start, and every end of a run, framing included, pulses
        ``res_valid``.
      - bench run ``framing`` (an offer pending at the stop, nothing taken while ``in_ready`` is low)
-     - open
+     - passed
    * - DR-13
      - A run that meets the drift rule at an iteration whose contrast fell slightly reports the rate of an
        earlier, unconverged iteration.
@@ -111,10 +112,10 @@ design; the status column says where each stands.
      - The drift rule comes first, and a drift stop reports that iteration's rate and drift; a contrast or limit
        stop reports the best iteration's rate with its own drift.
      - reference model decision table, bench runs ``rate_pos``, ``rate_neg`` and ``edges``
-     - open
+     - passed
    * - DR-14
      - The 32-bit cross-spectrum sums of a 64-line block with a strong low-frequency pattern wrap at about line 37.
      - medium
      - ``LINES`` is at most 64, and each product is shifted right by 8 with rounding before the saturating add.
      - reference model on the 64-line case (largest sum against 2^31), bench run ``workload``
-     - open
+     - passed

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each run that decided something has a folder with a short record. Timing is at ss_100C_1v60 in ``func``
+unless a column says otherwise; a dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - synth_01
+     - 6c99068
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 49,316 cells, 402,000 um2 without macros
+   * - place_01
+     - ea5edee
+     - global placement, trial repair
+     - +0.06
+     - 0
+     - -
+     - -
+     - -
+     - 45.99% starting utilization, 1,859.8 x 1,389.9 um
+   * - route_01
+     - earlier netlist
+     - clock tree, global route failed
+     - -11.19 after the tree
+     - -
+     - -
+     - 139.7% demand, 251,146
+     - -
+     - -

@@ -1,0 +1,25 @@
+First clock tree and global route
+=================================
+
+Run: ``flow/are/cts.tcl`` and ``flow/are/route.tcl`` on the placed database of the flow at 17:40, an earlier
+netlist of the same RTL. Files: ``clock_after_tree.txt``, ``paths_after_tree.txt``, ``global_route.txt`` and the
+congestion map ``congestion.png``.
+
+The tree met neither clock target at the slow corner. Insertion delay ran from 3.93 to 4.63 ns (limit 3.5) and
+skew was 0.70 ns (limit 0.6), with clock-pin slew at 0.149 ns. Typical and fast corners were inside both limits.
+
+Global routing failed (GRT-0116) with 139.7% of the routing resources asked for, and met1 and met2 at 161% and
+162%:
+
+::
+
+    met1            118027        190442          161.35%            17 /  2 / 84365
+    met2            121322        196803          162.22%             2 / 19 / 82414
+    Total           470758        657799          139.73%            37 / 39 / 251146
+    [INFO GRT-0018] Total wirelength: 6289432 um
+
+The cause is the floorplan, not the router's settings. The macros fill most of the outline, and every
+connection between a unit and its banks runs through 40 um channels that hold logic as well. The floorplan
+check's track counts gave the same answer before routing. Detailed routing was not started. The next floorplan
+must give the logic one contiguous area next to the read pins of the banks, with the macros on the edges facing
+it, and count the tracks again before any route.
