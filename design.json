@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/are/settings.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

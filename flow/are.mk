@@ -3,14 +3,15 @@
 THREADS ?= 4
 OPENROAD ?= openroad -no_splash -exit
 YOSYS ?= yosys
-ARE_BUILD := build/are
+ARE_BUILD_DIR ?= build/are
+ARE_BUILD := $(ARE_BUILD_DIR)
 ARE_VIEWS := build/views
 ARE_LOGS := $(ARE_BUILD)/logs
 ARE_SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 ARE_LIBRARY := flow/are/settings.tcl flow/lib/kit.tcl flow/lib/flow.tcl
 ARE_SDC := constraints/func.sdc constraints/shift.sdc constraints/clocks.tcl constraints/interfaces.tcl
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v))
-export THREADS RTL_FILES
+export THREADS RTL_FILES ARE_BUILD_DIR
 
 .PHONY: synth floorplan pdn scan-replace place ci-flow check-floorplan check-floorplan-fault early-are are-clean
 .PHONY: are-force
@@ -68,7 +69,7 @@ check-floorplan-fault: $(ARE_BUILD)/scan_stitch.odb
 	@echo "check-floorplan-fault: every planted miss caught"
 
 early-are: $(ARE_BUILD)/scan_stitch.odb
-	signoff run signoff/are.toml -j $(THREADS) --early $(ARE_BUILD)/scan_stitch.odb --out build/signoff/are.early
+	signoff run signoff/are.toml -j $(THREADS) --early $(ARE_BUILD)/scan_stitch.odb --out $(ARE_BUILD)/signoff.early
 
 ci-flow: place check-floorplan check-floorplan-fault early-are
 

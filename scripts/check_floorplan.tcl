@@ -181,6 +181,23 @@ if {$rows_in_halo || $unguarded} {
 }
 report keepouts "$intruders cells of the global placement centred inside a halo, for legalisation to move"
 
+# Spare sites beside the cross-spectrum banks
+foreach pattern $floorplan_spare_macros {
+    foreach inst [flow_macros $pattern] {
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        set beside [list [expr {$x0 - $floorplan_halo - [lindex $floorplan_spare_box 0] - 0.01}] $y0 [expr {$x0 - $floorplan_halo + 0.01}] $y1]
+        set reserved 0
+        foreach box $hard {
+            if {[overlap $box $beside] >= [overlap $box $box] - 0.01} {
+                set reserved 1
+            }
+        }
+        if {!$reserved} {
+            miss keepouts "no spare sites kept beside [$inst getName]"
+        }
+    }
+}
+
 # Supplies
 set before $misses
 foreach net [list $supply_net $ground_net] {

@@ -24,10 +24,8 @@ foreach {clock count} $scan_chains {
         }
     }
 }
-set total 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_masters} {
-        incr total
         if {![dict exists $domain [$inst getName]]} {
             flow_fail "scan_stitch: [$inst getName] has no scan clock"
         }

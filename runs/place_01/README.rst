@@ -29,6 +29,75 @@ the clock-gated peak clock). Once they are buffered the worst path is ``in_ready
 transform engine's bank write data (0.21 ns), which is the intensity stage of the butterfly, so the pipeline of
 the specification holds at this stage of the flow.
 
-What the check reports but does not fail on is the channel demand (DR-4). Nets that leave each 40 um channel
-along a macro edge ask for 150% to 350% of its signal tracks, and the transform region sits at 63% of its free
+What the check reports but does not fail on is the channel demand (DR-4). Nets that leave the 40 um channels
+along the macro edges ask for more than 80% of the signal tracks in 19 of the 22 channels, up to 354%, and the transform region sits at 63% of its free
 sites against the plan's 60%. The first global route (runs/route_01) confirms it.
+
+First global route
+------------------
+
+``scripts/place_report.tcl`` routes the placement globally after its trial repair, with three rip-up rounds and
+the flow's layer adjustments (``congestion.png``: grey macros, overflowing gcells from yellow for one track to
+red for seven or more; the router's report stops at 10,000 gcells in each direction, so the map is a lower bound).
+
+.. image:: congestion.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+     - Overflow
+   * - met1
+     - 105.4%
+     - 35,765
+   * - met2
+     - 87.2%
+     - 26,572
+   * - met3
+     - 79.3%
+     - 16,030
+   * - met4
+     - 62.2%
+     - 7,134
+   * - met5
+     - 58.3%
+     - 1,647
+   * - total
+     - 81.6%
+     - 87,148
+
+The overflow sits in the channels along the macro edges, where the check's estimate put it. With the
+default number of rounds the router stopped with GRT-0229 (an edge usage of 65,535 in the channel above the
+input buffer), which is why the report limits them.
+
+Placement trials
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - Time
+     - Result
+   * - units fenced in their regions
+     - 2 min
+     - diverged (GPL-0305); the placer counted every macro into each region's fixed area
+   * - timing-driven and routability-driven
+     - 29 min
+     - cells inflated by 58%, six reverts, RUDY congestion 1.31
+   * - timing-driven
+     - 37 min
+     - mostly the trial repair of the unbuffered reset and scan enable nets
+   * - neither (kept)
+     - 20 s
+     - overflow 0.099, the timing above
+
+Judgement of the floorplan
+--------------------------
+
+The regions balance at 63.5% (transform), 60.9% (correlate) and 59.4% (control) of their free sites, an average
+of 62.4% over the middle band and the spine, because 34% of the free sites lie in the channels around the west
+banks and the east column. No sharing of the spine brings every region to 60%, and the channels are already
+over their tracks, so 46% cannot give about 60% per region with this arrangement. By the plan's rule the macro
+arrangement has to be redesigned before the outline is judged.
