@@ -101,3 +101,42 @@ of 62.4% over the middle band and the spine, because 34% of the free sites lie i
 banks and the east column. No sharing of the spine brings every region to 60%, and the channels are already
 over their tracks, so 46% cannot give about 60% per region with this arrangement. By the plan's rule the macro
 arrangement has to be redesigned before the outline is judged.
+
+Butterfly stages (DR-3)
+-----------------------
+
+``scripts/butterfly_paths.tcl`` reports the worst setup path into the registers of each edge of the butterfly
+pipeline, at ss_100C_1v60 in ``func`` on the stitched placement, after a plain ``repair_design`` in its own session
+(``butterfly_stages.txt``, and the worst path of edge 6 in ``butterfly_edge6_path.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registers
+     - Worst slack (ns)
+   * - 1, bank read capture
+     - 512
+     - +3.947
+   * - 2, operands and twiddle digits
+     - 768
+     - +7.032
+   * - 3, twiddle products in carry-save form
+     - 1,280
+     - +1.289
+   * - 4, rounded and saturated results
+     - 512
+     - +1.647
+   * - 5, squares in carry-save form
+     - 976
+     - +1.125
+   * - 6, intensity and bank write data
+     - 512
+     - -8.272
+
+Edges 1 to 5 meet the period with more than 1.1 ns to spare. Edge 6 does not: the intensity's final adder, the
+``INT_SHIFT`` shift (a mux4 level) and the saturation take 9.24 ns inside the butterfly, the engine's write select
+adds 0.8 ns, and an ``o21ai_0`` then drives the write data register 8.1 ns away across a channel. The repair of
+``place_report.tcl`` buffers that wire and reads +0.21 ns on the same endpoint, but the logic alone is over the
+plan's 8.5 ns per stage, so this stage stays open in DR-3 until the RTL moves the shift or the saturation ahead
+of edge 6.
