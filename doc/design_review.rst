@@ -36,7 +36,7 @@ design, and the status column says where each stands at the commit that last cha
      - high
      - Seven-cycle pipeline cut by logic depth, log-depth adders, no stage over about 8.5 ns.
      - placed timing at ss_100C_1v60 with the worst path of each butterfly stage, in runs/
-     - open
+     - open, edge 6 over budget
    * - DR-4
      - Three macro rows and four channels need about 1,386 um of height; the logic regions would sit at 75%.
      - high

@@ -86,8 +86,8 @@ foreach {name start end} $legs {
 }
 
 # SRAM clock pins
-# The kit's tree builder would give them a macro tree of their own, so they join the register leaves
-# instead, as sinks of the nearest tap.
+# Each one hangs on its nearest tap like a register, so that it is clocked with the registers around it
+# and not by a macro tree of its own.
 set root_net [[$block findBTerm $floorplan_clock_root] getNet]
 set sram_pins {}
 foreach iterm [$root_net getITerms] {
@@ -457,8 +457,11 @@ report_tree "after balance"
 
 # The tree's cells are fixed from here on, so that the repair's legalization cannot pull a pad chain apart.
 foreach inst [$block getInsts] {
+    if {![string match *clkbuf* [[$inst getMaster] getName]]} {
+        continue
+    }
     set net [[$inst findITerm A] getNet]
-    if {[string match *clkbuf* [[$inst getMaster] getName]] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
         $inst setPlacementStatus FIRM
     }
 }
