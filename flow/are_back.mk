@@ -11,7 +11,7 @@ ARE_SDC ?= constraints/func.sdc constraints/shift.sdc constraints/clocks.tcl con
 ARE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 export THREADS ARE_HANDOFF
 
-.PHONY: cts route final gds views report are-back-force
+.PHONY: cts route final gds views report congestion-picture are-back-force
 
 cts: $(ARE_BUILD)/cts.odb
 route: $(ARE_BUILD)/route.odb
@@ -79,3 +79,7 @@ report: $(ARE_BUILD)/$(REPORT_STAGE).odb
 	        $(OPENROAD) flow/are/report.tcl > $(ARE_LOGS)/report_$(REPORT_STAGE)_$$corner.log 2>&1 \
 	        || { tail -20 $(ARE_LOGS)/report_$(REPORT_STAGE)_$$corner.log; exit 1; }; \
 	    grep -h "^report:" $(ARE_LOGS)/report_$(REPORT_STAGE)_$$corner.log; done
+
+# Picture of the global route's overflow over the placed cells, written even when the route stage stops
+congestion-picture:
+	klayout -zz -r flow/are/picture.py -rd boxes=$(ARE_BUILD)/congestion_boxes.txt -rd out=$(ARE_BUILD)/congestion.png

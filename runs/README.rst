@@ -43,3 +43,12 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 139.7% demand, 251,146
      - -
      - -
+   * - route_01, second tree
+     - finished RTL
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - insertion 2.864 ns, skew 0.262 ns at ss

@@ -23,3 +23,7 @@ connection between a unit and its banks runs through 40 um channels that hold lo
 check's track counts gave the same answer before routing. Detailed routing was not started. The next floorplan
 must give the logic one contiguous area next to the read pins of the banks, with the macros on the edges facing
 it, and count the tracks again before any route.
+
+A second tree on the netlist of the finished RTL, with the trunk of ``flow/are/cts.tcl``, meets both targets at
+every corner and in both modes with placement parasitics (``clock_check.txt``, from ``make check-clock-tree``):
+2.864 ns of insertion delay and 0.262 ns of skew at ss_100C_1v60, 1.118 ns and 0.108 ns at ff_n40C_1v95.
