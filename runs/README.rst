@@ -52,3 +52,12 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - -
      - -
      - insertion 2.864 ns, skew 0.262 ns at ss
+   * - route_01, finished RTL
+     - finished RTL
+     - global route failed
+     - -
+     - -
+     - -
+     - 90.6% demand, 88,929
+     - -
+     - -

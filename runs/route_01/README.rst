@@ -27,3 +27,22 @@ it, and count the tracks again before any route.
 A second tree on the netlist of the finished RTL, with the trunk of ``flow/are/cts.tcl``, meets both targets at
 every corner and in both modes with placement parasitics (``clock_check.txt``, from ``make check-clock-tree``):
 2.864 ns of insertion delay and 0.262 ns of skew at ss_100C_1v60, 1.118 ns and 0.108 ns at ff_n40C_1v95.
+
+Global route on the finished RTL
+--------------------------------
+
+The global route of ``flow/are/route.tcl`` on that second tree also stopped on overflow, though far less of it
+(``global_route_finished_rtl.txt``). The whole layout asks for 90.6% of the resources, but met1 and met2 run over
+in the west half:
+
+::
+
+    met1            143039        150658          105.33%            12 /  2 / 32910
+    met2            156892        168192          107.20%             2 / 14 / 32642
+    Total           598013        541640           90.57%            30 / 26 / 88929
+    [INFO GRT-0018] Total wirelength: 5341855 um
+
+``congestion_finished_rtl.png`` puts the worst of it over working banks 0 and 2 and the input buffer, where the
+transform logic of the middle band (blue) reaches the west banks' pins. Only met5 crosses a macro, since the SRAM
+views block met1 to met4 over the whole macro, so those nets must find the channels around the west banks.
+Detailed routing was not started.

@@ -22,7 +22,7 @@ Each figure names the run and the commit that made it. The block is not signed o
 | Hold at ss_100C_1v60 and ff_n40C_1v95 | >= 0 | not reached | |
 | Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 2.864 ns and 0.262 ns at ss in both modes, placement parasitics, before routing | runs/route_01, `make check-clock-tree` |
 | Starting utilization, aspect | 46%, about 1.4:1 | 45.99%, 1,859.8 x 1,389.9 um (1.34:1) | runs/place_01, ea5edee |
-| Routing on met1 to met5 | no overflow, clean | global route overflows, 139.7% of tracks asked for (miss) | runs/route_01 |
+| Routing on met1 to met5 | no overflow, clean | global route overflows: 88,929 on the finished RTL, met1 and met2 at 105% and 107% (miss) | runs/route_01 |
 | Static IR drop per rail | 3% | not reached | |
 | DRC, LVS, antennas | clean | not reached | |
 
