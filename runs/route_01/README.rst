@@ -27,6 +27,14 @@ it, and count the tracks again before any route.
 A second tree on the netlist of the finished RTL, with the trunk of ``flow/are/cts.tcl``, meets both targets at
 every corner and in both modes with placement parasitics (``clock_check.txt``, from ``make check-clock-tree``):
 2.864 ns of insertion delay and 0.262 ns of skew at ss_100C_1v60, 1.118 ns and 0.108 ns at ff_n40C_1v95.
+After its repair, setup and hold were +0.05 ns and +0.06 ns at the worst of ss and ff, with placement wires. That
+tree was built in a scratch folder by a copy of ``flow/are/cts.tcl`` whose ``check_placement`` does not stop the
+run. ``make cts`` as committed stops there (DPL-0004): 36 taps of the floorplan sit inside the hard blockages that
+keep the spare sites beside the cross-spectrum banks free. ``build/are/cts.odb`` is the earlier netlist's tree.
+
+The earlier netlist also showed two paths for the RTL to check again on the finished one: bank 3's read data
+going straight into a correlate multiplier in half a cycle (-11.2 ns at ss), and ``pready`` combinational from
+``psel``, which the two 22 ns APB budgets cannot allow in a 40 ns period (-7.5 ns at ss).
 
 Global route on the finished RTL
 --------------------------------
@@ -46,3 +54,7 @@ in the west half:
 transform logic of the middle band (blue) reaches the west banks' pins. Only met5 crosses a macro, since the SRAM
 views block met1 to met4 over the whole macro, so those nets must find the channels around the west banks.
 Detailed routing was not started.
+
+Lowering the global router's adjustments on met1 and met2 from 0.45 and 0.35 to 0.25 and 0.2 raised the
+resources to 696,604 and cut the overflow only from 88,929 to 68,198 (met1 91%, met2 96%, still GRT-0116), so
+the overflow is local to the west banks and the stage keeps the placer's values.

@@ -20,7 +20,7 @@ Each figure names the run and the commit that made it. The block is not signed o
 | RTL bench, coverage, mutants | every run passes, 90% lines and branches, 26/30 and 14/20 mutants | pass | build of 55ad290, `make signoff-function` |
 | Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | +0.06 ns at global placement after a trial repair; routed timing not reached | runs/place_01, ea5edee |
 | Hold at ss_100C_1v60 and ff_n40C_1v95 | >= 0 | not reached | |
-| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 2.864 ns and 0.262 ns at ss in both modes, placement parasitics, before routing | runs/route_01, `make check-clock-tree` |
+| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 2.864 ns and 0.262 ns at ss in both modes, placement parasitics, on a scratch run of the tree script; `make cts` itself stops on taps inside the spare-site blockages | runs/route_01 |
 | Starting utilization, aspect | 46%, about 1.4:1 | 45.99%, 1,859.8 x 1,389.9 um (1.34:1) | runs/place_01, ea5edee |
 | Routing on met1 to met5 | no overflow, clean | global route overflows: 88,929 on the finished RTL, met1 and met2 at 105% and 107% (miss) | runs/route_01 |
 | Static IR drop per rail | 3% | not reached | |
