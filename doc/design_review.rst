@@ -80,7 +80,7 @@ design, and the status column says where each stands at the commit that last cha
      - No change to the limits. A project script measures insertion delay and skew with the SRAM clock pins at
        every corner and fails ``make signoff`` on a miss; the trunk runs along the south and west channels.
      - clock script on the first clock tree, figures in runs/
-     - passed on the tree with placement parasitics; the final layout is not measured yet
+     - met on a scratch run of the tree script with placement parasitics; make cts and the final layout open
    * - DR-10
      - The cells limit of 80,000 lets a netlist of 120,000 cells pass the size check.
      - medium
