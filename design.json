@@ -18,7 +18,9 @@
     "rtl/are_seq.v",
     "rtl/are.v"
   ],
-  "inc": [],
+  "inc": [
+    "."
+  ],
   "clocks": [
     {
       "port": "clk",

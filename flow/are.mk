@@ -32,7 +32,7 @@ $(1): $(2) are-force
 endef
 
 $(eval $(call are_stamp,$(ARE_VIEWS)/views.inputs,scripts/sram_views.tcl))
-$(eval $(call are_stamp,$(ARE_BUILD)/synth.inputs,flow/are/synth.tcl flow/are/abc.script $(ARE_LIBRARY) $(RTL_FILES) $(ARE_VIEWS)/views.inputs))
+$(eval $(call are_stamp,$(ARE_BUILD)/synth.inputs,flow/are/synth.tcl flow/are/abc.script $(ARE_LIBRARY) $(RTL_FILES) $(wildcard rtl/*.vh) $(ARE_VIEWS)/views.inputs))
 $(eval $(call are_stamp,$(ARE_BUILD)/floorplan.inputs,flow/are/floorplan.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD)/synth.v))
 $(eval $(call are_stamp,$(ARE_BUILD)/pdn.inputs,flow/are/pdn.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD)/floorplan.odb))
 $(eval $(call are_stamp,$(ARE_BUILD)/scan_replace.inputs,flow/are/scan_replace.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD)/pdn.odb))

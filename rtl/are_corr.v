@@ -47,25 +47,17 @@ module are_corr (
     localparam SQUARE_ROWS = 32;
     localparam SQUARE_KEPT = 4;
 
-    // Radix-4 Booth digit {negative, double, single} of three multiplier bits
-    function automatic [2:0] booth_digit;
-        input [2:0] bits;
-        begin
-            booth_digit[2] = bits[2];
-            booth_digit[1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-            booth_digit[0] = bits[1] ^ bits[0];
-        end
-    endfunction
+    `include "rtl/are_booth.vh"
 
     // Booth digits of a 17-bit look spectrum part, digit i in bits 3i + 2 .. 3i
-    function automatic [26:0] booth_digits;
+    function automatic [26:0] booth_digits17;
         input [16:0] value;
         integer i;
         reg [18:0] padded;
         begin
             padded = {value[16], value, 1'b0};
             for (i = 0; i < 9; i = i + 1) begin
-                booth_digits[3 * i +: 3] = booth_digit(padded[2 * i +: 3]);
+                booth_digits17[3 * i +: 3] = booth_digit(padded[2 * i +: 3]);
             end
         end
     endfunction
@@ -237,8 +229,8 @@ module are_corr (
 
     assign factor_1 = product_imaginary ? u0_im : u0_re;
     assign factor_2 = product_imaginary ? u0_re : u0_im;
-    assign digits_1 = booth_digits(u1_re);
-    assign digits_2 = booth_digits(u1_im) ^ {9{product_imaginary, 2'b00}};
+    assign digits_1 = booth_digits17(u1_re);
+    assign digits_2 = booth_digits17(u1_im) ^ {9{product_imaginary, 2'b00}};
 
     genvar row;
 
