@@ -4,16 +4,20 @@ SIGNOFF_THREADS ?= 8
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
+# Build folder of every flow stage, before and after the clock tree
+ARE_BUILD_DIR ?= build/are
+
 .DEFAULT_GOAL := help
 
 include flow/are.mk
+include flow/are_back.mk
 include tb/bench.mk
 include tests/unit/xform.mk
 include tests/unit/line.mk
 include tests/unit/ctrl.mk
 include scripts/checks.mk
 
-.PHONY: help model-check cases trig-rom unit function ci signoff-function
+.PHONY: help model-check cases trig-rom unit function ci signoff-function signoff signoff-own
 
 help:
 	@echo "make ci            landing checks: function sign-off, flow through placement, early sign-off"
@@ -21,6 +25,8 @@ help:
 	@echo "make unit          unit benches of every RTL unit"
 	@echo "make bench-all     top-level bench runs"
 	@echo "make place         flow through global placement and scan stitching"
+	@echo "make views         hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
+	@echo "make signoff       every stage to GDS, then the sign-off command and the project's own checks"
 
 # Model
 model-check:
@@ -42,3 +48,35 @@ signoff-function:
 
 # Landing checks
 ci: model-check signoff-function ci-flow
+
+# Sign-off
+# The own checks judge the final database and its extracted parasitics here, in place of the placed
+# database that serves them while the flow ends before routing.
+ARE_OWN_CHECKS := check-floorplan check-scan check-four-state check-clock-tree
+ARE_OWN_FAULTS := check-floorplan-fault check-scan-fault check-four-state-fault check-clock-tree-fault
+ARE_FINAL_CHECKS := CHECK_FINAL_DB=$(ARE_BUILD_DIR)/final.odb SCAN_CHAINS=$(ARE_BUILD_DIR)/scan_chains.txt \
+    FOUR_STATE_NETLISTS="$(ARE_BUILD_DIR)/synth.v $(ARE_BUILD_DIR)/final.odb" \
+    CLOCK_DB=$(ARE_BUILD_DIR)/final.odb CLOCK_SPEF='$(ARE_HANDOFF)/are_{corner}.spef' \
+    CLOCK_NO_TREE_DB=$(ARE_BUILD_DIR)/scan_stitch.odb
+
+# A miss of an own check whose target name stands as a key in signoff/pending is open, and the run goes on
+# as it does for the command's listed items. An unlisted miss fails, and so does a listed check that passes,
+# since its row must then go.
+ARE_PENDING := signoff/pending
+signoff-own:
+	@status=0; for check in $(ARE_OWN_CHECKS) $(ARE_OWN_FAULTS); do \
+	    if $(MAKE) --no-print-directory $$check $(ARE_FINAL_CHECKS); then passed=1; else passed=0; fi; \
+	    row=$$(awk -v key=$$check '$$1 == key' $(ARE_PENDING)); \
+	    if [ $$passed = 1 ] && [ -n "$$row" ]; then echo "signoff: $$check passes, but $(ARE_PENDING) lists it"; status=1; \
+	    elif [ $$passed = 1 ]; then echo "signoff: $$check passed"; \
+	    elif [ -n "$$row" ]; then echo "signoff: $$check open, $$row"; \
+	    else echo "signoff: $$check failed"; status=1; fi; \
+	done; exit $$status
+
+# The command's line holds no $(MAKE), so that make -n does not run it.
+signoff: $(ARE_BUILD_DIR)/final.gds $(ARE_BUILD_DIR)/final.odb views check-supply-sources
+	@rm -f $(ARE_BUILD_DIR)/signoff.failed
+	signoff run signoff/are.toml -D build=$(ARE_BUILD_DIR) -j $(SIGNOFF_THREADS) --out build/signoff/are \
+	    || touch $(ARE_BUILD_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory signoff-own || touch $(ARE_BUILD_DIR)/signoff.failed
+	@if [ -e $(ARE_BUILD_DIR)/signoff.failed ]; then echo "signoff: failed"; exit 1; fi

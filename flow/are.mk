@@ -54,6 +54,10 @@ $(ARE_BUILD)/%.odb: $(ARE_BUILD)/%.inputs $(ARE_VIEWS)/views.done
 	$(OPENROAD) flow/are/$*.tcl > $(ARE_LOGS)/$*.log 2>&1 || (tail -20 $(ARE_LOGS)/$*.log; exit 1)
 	@grep -h "^$*:" $(ARE_LOGS)/$*.log || true
 
+# The stitcher writes the chain list beside its database
+$(ARE_BUILD)/scan_chains.txt: $(ARE_BUILD)/scan_stitch.odb
+	@test -e $@ || { echo "$@ is missing after scan stitching"; exit 1; }
+
 # Checks
 check-floorplan: $(ARE_BUILD)/scan_stitch.odb
 	@$(OPENROAD) scripts/check_floorplan.tcl > $(ARE_LOGS)/check_floorplan.log 2>&1; status=$$?; \

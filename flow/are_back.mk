@@ -1,22 +1,17 @@
 # are: clock tree, routing, finishing and hand-off views
 
-THREADS ?= 4
-OPENROAD ?= openroad -no_splash -exit
-PYTHON_EXE ?= python3
-ARE_BUILD ?= build/are
-ARE_LOGS ?= $(ARE_BUILD)/logs
+# Included after flow/are.mk, whose ARE_BUILD_DIR, ARE_LOGS, ARE_LIBRARY and ARE_SDC it shares
 ARE_HANDOFF ?= build/handoff
-ARE_LIBRARY ?= flow/are/settings.tcl flow/lib/kit.tcl flow/lib/flow.tcl
-ARE_SDC ?= constraints/func.sdc constraints/shift.sdc constraints/clocks.tcl constraints/interfaces.tcl
 ARE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-export THREADS ARE_HANDOFF
+ARE_SOURCES := signoff/are.sources.toml
+export ARE_HANDOFF
 
-.PHONY: cts route final gds views report congestion-picture are-back-force
+.PHONY: cts route final gds views report congestion-picture supply-sources check-supply-sources are-back-force
 
-cts: $(ARE_BUILD)/cts.odb
-route: $(ARE_BUILD)/route.odb
-final: $(ARE_BUILD)/final.odb
-gds: $(ARE_BUILD)/final.gds
+cts: $(ARE_BUILD_DIR)/cts.odb
+route: $(ARE_BUILD_DIR)/route.odb
+final: $(ARE_BUILD_DIR)/final.odb
+gds: $(ARE_BUILD_DIR)/final.gds
 views: $(ARE_HANDOFF)/views.done
 
 # Content stamps
@@ -28,39 +23,40 @@ $(1): $(2) are-back-force
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call back_stamp,$(ARE_BUILD)/cts.inputs,flow/are/cts.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD)/scan_stitch.odb))
-$(eval $(call back_stamp,$(ARE_BUILD)/route.inputs,flow/are/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD)/cts.odb))
-$(eval $(call back_stamp,$(ARE_BUILD)/final.inputs,flow/are/finish.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD)/route.odb))
-$(eval $(call back_stamp,$(ARE_BUILD)/gds.inputs,flow/are/gds.py $(ARE_BUILD)/final.def))
-$(eval $(call back_stamp,$(ARE_HANDOFF)/views.inputs,flow/are/views.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD)/final.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/cts.inputs,flow/are/cts.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/scan_stitch.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/route.inputs,flow/are/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/cts.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/final.inputs,flow/are/finish.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/route.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/gds.inputs,flow/are/gds.py $(ARE_BUILD_DIR)/final.def))
+$(eval $(call back_stamp,$(ARE_HANDOFF)/views.inputs,flow/are/views.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/final.odb))
 
 # Stages
-$(ARE_BUILD)/cts.odb: $(ARE_BUILD)/cts.inputs
+$(ARE_BUILD_DIR)/cts.odb: $(ARE_BUILD_DIR)/cts.inputs
 	@mkdir -p $(ARE_LOGS)
 	$(OPENROAD) flow/are/cts.tcl > $(ARE_LOGS)/cts.log 2>&1 || (tail -20 $(ARE_LOGS)/cts.log; exit 1)
 	@grep -h "^cts:\|^worst slack\|^tns" $(ARE_LOGS)/cts.log | tail -16
 
-$(ARE_BUILD)/route.odb: $(ARE_BUILD)/route.inputs
+$(ARE_BUILD_DIR)/route.odb: $(ARE_BUILD_DIR)/route.inputs
 	@mkdir -p $(ARE_LOGS)
 	$(OPENROAD) flow/are/route.tcl > $(ARE_LOGS)/route.log 2>&1 || (tail -20 $(ARE_LOGS)/route.log; exit 1)
 	@grep -h "^route:\|^worst slack\|^tns" $(ARE_LOGS)/route.log
 
-$(ARE_BUILD)/final.odb $(ARE_BUILD)/final.def $(ARE_BUILD)/final.v: $(ARE_BUILD)/final.inputs
+$(ARE_BUILD_DIR)/final.odb $(ARE_BUILD_DIR)/final.def $(ARE_BUILD_DIR)/final.v &: $(ARE_BUILD_DIR)/final.inputs
 	@mkdir -p $(ARE_LOGS)
 	$(OPENROAD) flow/are/finish.tcl > $(ARE_LOGS)/finish.log 2>&1 || (tail -20 $(ARE_LOGS)/finish.log; exit 1)
 	@grep -h "^finish:" $(ARE_LOGS)/finish.log
 
-$(ARE_BUILD)/final.gds: $(ARE_BUILD)/gds.inputs
+$(ARE_BUILD_DIR)/final.gds: $(ARE_BUILD_DIR)/gds.inputs
 	@mkdir -p $(ARE_LOGS)
-	klayout -zz -rd def_file=$(ARE_BUILD)/final.def -rd out=$@ -r flow/are/gds.py > $(ARE_LOGS)/gds.log 2>&1 \
+	klayout -zz -rd def_file=$(ARE_BUILD_DIR)/final.def -rd out=$@ -r flow/are/gds.py > $(ARE_LOGS)/gds.log 2>&1 \
 	    || (tail -20 $(ARE_LOGS)/gds.log; exit 1)
 	@grep -h "^gds:" $(ARE_LOGS)/gds.log
 
 # Views
 # Each corner's Liberty and SPEF come from a session of their own, since a session with several corners
 # loaded gives the fast view the slow clock-to-output.
-$(ARE_HANDOFF)/views.done: $(ARE_HANDOFF)/views.inputs
+$(ARE_HANDOFF)/views.done: $(ARE_HANDOFF)/views.inputs $(ARE_BUILD_DIR)/final.gds
 	@mkdir -p $(ARE_LOGS) $(ARE_HANDOFF)
+	cp $(ARE_BUILD_DIR)/final.gds $(ARE_HANDOFF)/are.gds
 	@for mode in func shift; do \
 	    VIEW_MODE=$$mode $(OPENROAD) flow/are/views.tcl > $(ARE_LOGS)/views_$$mode.log 2>&1 \
 	        || { tail -20 $(ARE_LOGS)/views_$$mode.log; exit 1; }; done
@@ -72,14 +68,33 @@ $(ARE_HANDOFF)/views.done: $(ARE_HANDOFF)/views.inputs
 
 # Worst paths and clock figures of a stage at every corner, one session each
 REPORT_STAGE ?= route
-report: $(ARE_BUILD)/$(REPORT_STAGE).odb
-	@mkdir -p $(ARE_LOGS) $(ARE_BUILD)/reports/$(REPORT_STAGE)
+report: $(ARE_BUILD_DIR)/$(REPORT_STAGE).odb
+	@mkdir -p $(ARE_LOGS) $(ARE_BUILD_DIR)/reports/$(REPORT_STAGE)
 	@for corner in $(ARE_CORNERS); do \
-	    REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner REPORT_DIR=$(ARE_BUILD)/reports/$(REPORT_STAGE) \
+	    REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner REPORT_DIR=$(ARE_BUILD_DIR)/reports/$(REPORT_STAGE) \
 	        $(OPENROAD) flow/are/report.tcl > $(ARE_LOGS)/report_$(REPORT_STAGE)_$$corner.log 2>&1 \
 	        || { tail -20 $(ARE_LOGS)/report_$(REPORT_STAGE)_$$corner.log; exit 1; }; \
 	    grep -h "^report:" $(ARE_LOGS)/report_$(REPORT_STAGE)_$$corner.log; done
 
 # Picture of the global route's overflow over the placed cells, written even when the route stage stops
 congestion-picture:
-	klayout -zz -r flow/are/picture.py -rd boxes=$(ARE_BUILD)/congestion_boxes.txt -rd out=$(ARE_BUILD)/congestion.png
+	klayout -zz -r flow/are/picture.py -rd boxes=$(ARE_BUILD_DIR)/congestion_boxes.txt -rd out=$(ARE_BUILD_DIR)/congestion.png
+
+# IR feed points
+# The committed list is renewed by make supply-sources, and make signoff fails while it differs from the
+# one that the final database gives.
+supply-sources: $(ARE_BUILD_DIR)/final.odb
+	@mkdir -p $(ARE_LOGS)
+	SOURCES_DATABASE=$< SOURCES_OUT=$(ARE_SOURCES) $(OPENROAD) flow/are/supply_sources.tcl \
+	    > $(ARE_LOGS)/supply_sources.log 2>&1 || (tail -20 $(ARE_LOGS)/supply_sources.log; exit 1)
+	@grep -h "^supply_sources:" $(ARE_LOGS)/supply_sources.log
+
+check-supply-sources: $(ARE_BUILD_DIR)/final.odb
+	@mkdir -p $(ARE_LOGS)
+	@SOURCES_DATABASE=$< SOURCES_OUT=$(ARE_BUILD_DIR)/are.sources.toml $(OPENROAD) flow/are/supply_sources.tcl \
+	    > $(ARE_LOGS)/check_supply_sources.log 2>&1 || (tail -20 $(ARE_LOGS)/check_supply_sources.log; exit 1)
+	@if cmp -s $(ARE_BUILD_DIR)/are.sources.toml $(ARE_SOURCES); then \
+	    echo "PASS check-supply-sources: $(ARE_SOURCES) is the final database's"; \
+	else \
+	    echo "MISS check-supply-sources: $(ARE_SOURCES) differs from the final database's, run make supply-sources"; \
+	    diff $(ARE_SOURCES) $(ARE_BUILD_DIR)/are.sources.toml | head -10; exit 1; fi

@@ -1,11 +1,15 @@
 # Mirabilite-ARE, base revision
-include = "signoff/are.limits.toml"
+include = ["signoff/are.limits.toml", "signoff/are.sources.toml"]
 design = "design.json"
 
+# make signoff gives the flow's build folder
+[vars]
+build = "build/are"
+
 [files]
-synth = "build/are/synth.v"
-odb = "build/are/final.odb"
-gds = "build/are/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

@@ -19,14 +19,22 @@ if {$corner ne ""} {
         read_liberty -corner $corner [kit_sram_lib $master]
     }
     read_db $build_dir/final.odb
+
+    # The model would count the SDC's input driver into every arc, and set_drive does not undo
+    # set_driving_cell, so the SDC is read here with its driving cells left out.
+    proc set_driving_cell {args} {}
     flow_read_sdc constraints/$mode.sdc
+
+    # An extraction that finds no wires writes no SPEF, so an older file must not stand in for it.
+    set spef $out/are_$corner.spef
+    file delete $spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-    write_spef $out/are_$corner.spef
-    read_spef $out/are_$corner.spef
-
-    # The model would count the SDC's input driver into every arc, so the inputs are driven ideally here.
-    set_drive 0 [all_inputs]
+    write_spef $spef
+    if {![file exists $spef]} {
+        flow_fail "views: extraction at $corner gave no parasitics"
+    }
+    read_spef $spef
     write_timing_model -library_name are_$corner -cell_name are $out/are_$corner.lib
     puts "views: $corner SPEF and Liberty written"
     exit
