@@ -385,6 +385,8 @@ or completes normally. Later accesses complete normally. The correlation map kee
 
 While ``presetn`` is low the APB side ignores ``psel``, and ``pready`` and ``pslverr`` are low. An access that
 ``presetn`` interrupts takes effect exactly as issued or not at all. The core keeps running, and a run in progress
-continues. The first access after ``presetn`` rises completes normally.
+continues. The APB side takes no access before the fifth rising edge of ``pclk`` after ``presetn`` rises, so
+``pready`` and ``pslverr`` are low at each of the first five rising edges. The first access after ``presetn``
+rises completes normally.
 
 With both resets low together the block behaves as after power-up once both have risen.

@@ -1464,6 +1464,22 @@ module are_tb;
         finish_run(0, 1, where);
 
         sweep_apb_reset("APB reset sweep");
+
+        // presetn rises while rst_n is still low, with an access waiting at the release
+        where = "presetn released in core reset";
+        assert_resets(1, 1);
+        #(RESET_NS);
+        clear_of_edges();
+        presetn = 1'b1;
+        bus_expect_error(0, ADDR_LINES, 32'd0, where);
+        #(RESET_NS);
+        release_resets();
+        wait_core_out_of_reset();
+        repeat (5) @(posedge pclk);
+        expect_reset_registers();
+        check_registers(where);
+        check_irq(where);
+
         load_case("zero_block");
         run_loaded_case(1, 0, "APB reset, run after the sweep");
     endtask
@@ -1582,6 +1598,19 @@ module are_tb;
         finish_run(0, 1, where);
     endtask
 
+    // A new run started as soon as the framing result appears, while the abandoned line may still be in work
+    task automatic restart_after_fault(input int fault, input int replay, input int line, input int sample,
+                                       input string where);
+        logic [63:0] care;
+        start_run(1, int'(case_config[5]), case_config[3][15:0], 1, 0, 0, fault, replay, line, sample, where);
+        wait_result(run_limit(0), where);
+        care = 64'hffff_ffff_ffff_0fff;
+        if ((result_data & care) !== (result_word(run_outcome) & care)) begin
+            fail($sformatf("%s: res_data %h, expected %h", where, result_data, result_word(run_outcome)));
+        end
+        run_loaded_case(1, 0, {where, ", next run"});
+    endtask
+
     task automatic test_framing();
         string where;
 
@@ -1606,6 +1635,7 @@ module are_tb;
         // Framing errors in iteration 1
         load_case("point_positive");
         run_with_fault(FAULT_EARLY, 0, 1, 100, "in_last early");
+        restart_after_fault(FAULT_EARLY, 0, 1, 100, "restart at once after in_last early");
         run_with_fault(FAULT_LATE, 0, 2, 0, "in_last late");
         run_with_fault(FAULT_MISSING, 0, 0, 0, "in_last missing");
         run_with_fault(FAULT_EARLY, 0, 0, 0, "in_last on the first sample");

@@ -54,6 +54,26 @@ module are_tb_apb (
         end
     end
 
+    // The slave takes no access before the fifth rising edge after presetn rises
+    localparam int FIRST_ACCESS_EDGE = 5;
+
+    int edges_since_release = FIRST_ACCESS_EDGE + 1;
+
+    always @(posedge presetn) begin
+        edges_since_release = 0;
+    end
+
+    always @(posedge pclk) begin
+        if (presetn && edges_since_release < FIRST_ACCESS_EDGE) begin
+            edges_since_release++;
+            if (outputs_judged && (pready || pslverr)) begin
+                errors++;
+                $display("ERROR: APB: pready=%b pslverr=%b at rising edge %0d after presetn rose, at %0t", pready,
+                         pslverr, edges_since_release, $time);
+            end
+        end
+    end
+
     // One process makes every access, so that callers hold only a short request.
     // Inputs change on the falling edge, half a cycle away from the slave's sampling edge.
     // An access that presetn interrupts is dropped, as the master's own reset would do.
