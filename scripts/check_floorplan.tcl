@@ -16,6 +16,8 @@ proc report {key message} {
 
 # Targets of the specification
 set target_utilization 0.46
+set target_aspect 1.4
+set target_aspect_tolerance 0.07
 set target_layers met1-met5
 set target_grid_layers {met1 met4 met5}
 set target_sides {
@@ -38,12 +40,12 @@ set_thread_count $threads
 flow_read_liberty
 read_db $database
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set die [$block getDieArea]
 
 if {[info exists ::env(CHECK_CASE)]} {
     source $::env(CHECK_CASE)
 }
+set core [$block getCoreArea]
+set die [$block getDieArea]
 
 proc box_um {box} {
     return [flow_box_um $box]
@@ -137,8 +139,11 @@ set unguarded 0
 set intruders 0
 set keepouts [lmap {name box} $macro_boxes {grow $box [expr {$floorplan_halo - 0.01}]}]
 set hard {}
+set soft {}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
+    if {[$blockage isSoft]} {
+        lappend soft [box_um [$blockage getBBox]]
+    } else {
         lappend hard [box_um [$blockage getBBox]]
     }
 }
@@ -187,7 +192,7 @@ foreach pattern $floorplan_spare_macros {
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
         set beside [list [expr {$x0 - $floorplan_halo - [lindex $floorplan_spare_box 0] - 0.01}] $y0 [expr {$x0 - $floorplan_halo + 0.01}] $y1]
         set reserved 0
-        foreach box $hard {
+        foreach box $soft {
             if {[overlap $box $beside] >= [overlap $box $box] - 0.01} {
                 set reserved 1
             }
@@ -266,6 +271,16 @@ if {abs($utilization - $target_utilization) > $floorplan_utilization_tolerance} 
     miss utilization $text
 } else {
     pass utilization $text
+}
+
+# Outline
+# The specification asks for a rectangle of about 1.4:1, taken here as within 5%.
+set aspect [expr {($cx1 - $cx0) / ($cy1 - $cy0)}]
+set text [format "core %.1f x %.1f um, %.2f:1 against %.2f:1" [expr {$cx1 - $cx0}] [expr {$cy1 - $cy0}] $aspect $target_aspect]
+if {abs($aspect - $target_aspect) > $target_aspect_tolerance} {
+    miss outline $text
+} else {
+    pass outline $text
 }
 
 # Pin sides
@@ -513,7 +528,7 @@ dict for {name box} $macro_boxes {
         }
         lassign $strip sx0 sy0 sx1 sy1
         set across [expr {$direction in {north south} ? $sy1 - $sy0 : $sx1 - $sx0}]
-        if {$across > 0 && $across <= 2 * $floorplan_channel + 1.0} {
+        if {$across > 0 && $across <= 2 * max($floorplan_edge_channel, $floorplan_row_channel, $floorplan_column_gap) + 1.0} {
             dict set channels [format "%.0f,%.0f,%.0f,%.0f" {*}$strip] [list $strip [expr {$direction in {north south}}] "$direction of $name"]
         }
     }

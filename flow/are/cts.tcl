@@ -171,8 +171,9 @@ foreach iterm [concat [$root_net getITerms] $sram_pins] {
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set tap_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 
+# A net takes its driver's name with a suffix, since the netlist can't hold a net and an instance of one name.
 proc clock_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     return $net
 }

@@ -56,7 +56,7 @@ proc on_pattern {floor height} {
 set margin_x [expr {10 * $kit_site_width}]
 set margin_y [expr {2 * $kit_row_height}]
 set core_y0 $margin_y
-set floor [expr {$core_y0 + $floorplan_channel}]
+set floor [expr {$core_y0 + $floorplan_edge_channel}]
 foreach row {south middle north} {
     set row_top($row) $floor
     dict for {name entry} $arrangement {
@@ -68,7 +68,7 @@ foreach row {south middle north} {
         }
     }
     set row_y($row) $floor
-    set floor [expr {$row_top($row) + $floorplan_channel}]
+    set floor [expr {$row_top($row) + $floorplan_row_channel}]
 }
 set north_bottom $row_top(north)
 dict for {name entry} $arrangement {
@@ -76,7 +76,7 @@ dict for {name entry} $arrangement {
         set north_bottom [expr {min($north_bottom, $macro_y($name))}]
     }
 }
-set core_height [expr {$row_top(north) + $floorplan_channel - $core_y0}]
+set core_height [expr {$row_top(north) + $floorplan_edge_channel - $core_y0}]
 set core_height [expr {ceil($core_height / $kit_row_height - 1e-9) * $kit_row_height}]
 
 # Width from the starting utilization
@@ -99,13 +99,13 @@ set die_y1 [expr {$core_y1 + $margin_y}]
 proc on_sites {x} {
     return [expr {round($x / $::kit_site_width) * $::kit_site_width}]
 }
-set column_x(west) [on_sites [expr {$core_x0 + $floorplan_channel}]]
-set column_x(west2) [on_sites [expr {$column_x(west) + $extent(west) + $floorplan_channel}]]
-set column_x(east) [on_sites [expr {$core_x1 - $floorplan_channel - $extent(east)}]]
+set column_x(west) [on_sites [expr {$core_x0 + $floorplan_edge_channel}]]
+set column_x(west2) [on_sites [expr {$column_x(west) + $extent(west) + $floorplan_column_gap}]]
+set column_x(east) [on_sites [expr {$core_x1 - $floorplan_edge_channel - $extent(east)}]]
 set spine_x0 [expr {$column_x(west2) + $extent(west2)}]
 set spine_x1 $column_x(east)
 set spine_width [expr {$spine_x1 - $spine_x0}]
-if {$spine_width < 2 * $floorplan_channel} {
+if {$spine_width < 2 * $floorplan_row_channel} {
     flow_fail "floorplan: the spine is [format %.1f $spine_width] um wide"
 }
 
@@ -175,62 +175,61 @@ if {[llength $overfull]} {
     utl::warn FLW 1 "floorplan: regions over [expr {round(100 * $floorplan_region_density)}]%: [join $overfull {, }]"
 }
 
-# Soft blockages over the channel mouths
-# Where a channel between two macros opens, a square as wide as the channel is kept for routing, since
-# the placer otherwise packs it and the router overflows there.
-proc overlaps_macro {box} {
-    lassign $box x0 y0 x1 y1
-    foreach name [array names ::macro_box] {
-        lassign $::macro_box($name) mx0 my0 mx1 my1
-        if {min($x1, $mx1) - max($x0, $mx0) > 0.01 && min($y1, $my1) - max($y0, $my0) > 0.01} {
-            return 1
-        }
-    }
-    return 0
+# Channels kept for routing
+# Every channel is kept free of logic by a soft blockage, so that the logic fills the middle band and the
+# spine and the channels carry only the macros' pins, their buffers and the clock trunk. With the placer free
+# to fill 40 um channels, their logic's nets left them on too few tracks and the global route overflowed.
+proc soft_blockage {x0 y0 x1 y1} {
+    set blockage [odb::dbBlockage_create $::block [flow_dbu $x0] [flow_dbu $y0] [flow_dbu $x1] [flow_dbu $y1]]
+    $blockage setSoft
 }
 
-set mouths {}
+set kept 0
+set reach [expr {$floorplan_edge_channel + $floorplan_halo + 1.0}]
+foreach name [array names macro_box] {
+    lassign $macro_box($name) x0 y0 x1 y1
+    if {$y0 - $core_y0 < $reach} {
+        soft_blockage $x0 $core_y0 $x1 [expr {$y0 - $floorplan_halo}]
+        incr kept
+    }
+    if {$core_y1 - $y1 < $reach} {
+        soft_blockage $x0 [expr {$y1 + $floorplan_halo}] $x1 $core_y1
+        incr kept
+    }
+    if {$x0 - $core_x0 < $reach} {
+        soft_blockage $core_x0 $y0 [expr {$x0 - $floorplan_halo}] $y1
+        incr kept
+    }
+    if {$core_x1 - $x1 < $reach} {
+        soft_blockage [expr {$x1 + $floorplan_halo}] $y0 $core_x1 $y1
+        incr kept
+    }
+}
+
 foreach first [array names macro_box] {
     foreach second [array names macro_box] {
         lassign $macro_box($first) ax0 ay0 ax1 ay1
         lassign $macro_box($second) bx0 by0 bx1 by1
-        set gap_x [expr {$bx0 - $ax1}]
-        set gap_y [expr {$by0 - $ay1}]
         set overlap_y0 [expr {max($ay0, $by0)}]
         set overlap_y1 [expr {min($ay1, $by1)}]
         set overlap_x0 [expr {max($ax0, $bx0)}]
         set overlap_x1 [expr {min($ax1, $bx1)}]
-        if {$gap_x > 0 && $gap_x <= 2 * $floorplan_channel && $overlap_y1 > $overlap_y0} {
-            lappend mouths [list $ax1 $overlap_y1 $bx0 [expr {$overlap_y1 + $gap_x}]]
-            lappend mouths [list $ax1 [expr {$overlap_y0 - $gap_x}] $bx0 $overlap_y0]
+        if {$bx0 > $ax1 && $bx0 - $ax1 <= $floorplan_channel_limit && $overlap_y1 > $overlap_y0} {
+            soft_blockage [expr {$ax1 + $floorplan_halo}] $overlap_y0 [expr {$bx0 - $floorplan_halo}] $overlap_y1
+            incr kept
         }
-        if {$gap_y > 0 && $gap_y <= 2 * $floorplan_channel && $overlap_x1 > $overlap_x0} {
-            lappend mouths [list $overlap_x1 $ay1 [expr {$overlap_x1 + $gap_y}] $by0]
-            lappend mouths [list [expr {$overlap_x0 - $gap_y}] $ay1 $overlap_x0 $by0]
+        if {$by0 > $ay1 && $by0 - $ay1 <= $floorplan_channel_limit && $overlap_x1 > $overlap_x0} {
+            soft_blockage $overlap_x0 [expr {$ay1 + $floorplan_halo}] $overlap_x1 [expr {$by0 - $floorplan_halo}]
+            incr kept
         }
     }
 }
-set soft 0
-if {$floorplan_mouth_blockages} {
-    foreach box [lsort -unique $mouths] {
-        lassign $box x0 y0 x1 y1
-        set x0 [expr {max($x0, $core_x0)}]
-        set y0 [expr {max($y0, $core_y0)}]
-        set x1 [expr {min($x1, $core_x1)}]
-        set y1 [expr {min($y1, $core_y1)}]
-        if {$x1 <= $x0 || $y1 <= $y0 || [overlaps_macro [list $x0 $y0 $x1 $y1]]} {
-            continue
-        }
-        set blockage [odb::dbBlockage_create $block [flow_dbu $x0] [flow_dbu $y0] [flow_dbu $x1] [flow_dbu $y1]]
-        $blockage setSoft
-        incr soft
-    }
-}
-puts "floorplan: $soft channel mouths kept soft"
+puts "floorplan: $kept channel strips kept for routing"
 
 # Spare sites
-# A hard blockage keeps sites free beside the west edge of each cross-spectrum bank, next to the correlate
-# unit and the bank's write enable pins, until the spare gates take them after placement.
+# A soft blockage keeps the global placer off the sites beside the west edge of each cross-spectrum bank,
+# next to the correlate unit and the bank's write enable pins. It is soft because the rows and taps there
+# stay, and the later legalisations may use the sites.
 lassign $floorplan_spare_box spare_width spare_height
 foreach pattern $floorplan_spare_macros {
     foreach inst [flow_macros $pattern] {
@@ -242,7 +241,9 @@ foreach pattern $floorplan_spare_macros {
         } else {
             set sy0 $y0
         }
-        odb::dbBlockage_create $block [flow_dbu $sx0] [flow_dbu $sy0] [flow_dbu $sx1] [flow_dbu [expr {$sy0 + $spare_height}]]
+        set blockage [odb::dbBlockage_create $block [flow_dbu $sx0] [flow_dbu $sy0] [flow_dbu $sx1] \
+            [flow_dbu [expr {$sy0 + $spare_height}]]]
+        $blockage setSoft
         puts [format "floorplan: spare sites at %.1f %.1f beside %s" $sx0 $sy0 [$inst getName]]
     }
 }
@@ -259,15 +260,15 @@ proc ports {patterns} {
 place_pin -pin_name $floorplan_clock_root -layer $floorplan_pin_layer_vertical \
     -location [list [expr {$core_x0 + $floorplan_clock_root_offset}] 0] -pin_size {0.28 1.0} -force_to_die_boundary
 
-set stream_y0 [expr {$row_y(middle) + $floorplan_channel}]
-set stream_y1 [expr {$row_top(middle) - $floorplan_channel}]
+set stream_y0 [expr {$row_y(middle) + $floorplan_row_channel}]
+set stream_y1 [expr {$row_top(middle) - $floorplan_row_channel}]
 set_io_pin_constraint -pin_names [ports {in_*}] -region left:$stream_y0-$stream_y1
 
 set south_top $row_top(south)
 set result_low [lrange [ports {res_valid res_data*}] 0 32]
 set result_high [concat [lrange [ports {res_valid res_data*}] 33 end] [ports irq]]
-set channel_low [list [expr {$south_top - $floorplan_channel / 2}] [expr {$row_y(middle) + $floorplan_channel / 2}]]
-set channel_high [list [expr {$row_top(middle) - $floorplan_channel / 2}] [expr {$north_bottom + $floorplan_channel / 2}]]
+set channel_low [list [expr {$south_top - $floorplan_row_channel / 2}] [expr {$row_y(middle) + $floorplan_row_channel / 2}]]
+set channel_high [list [expr {$row_top(middle) - $floorplan_row_channel / 2}] [expr {$north_bottom + $floorplan_row_channel / 2}]]
 set_io_pin_constraint -pin_names $result_low -region right:[join $channel_low -]
 set_io_pin_constraint -pin_names $result_high -region right:[join $channel_high -]
 

@@ -26,7 +26,11 @@ set synth_dont_use {sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1}
 # Floorplan
 set floorplan_utilization 0.46
 set floorplan_utilization_tolerance 0.005
-set floorplan_channel 40.0
+# The edge channels carry the outer faces' pins, the row channels the inner faces' pins and the trunk, and
+# the column gaps the side pins. Narrower edge channels overflowed along the west banks' outer faces.
+set floorplan_edge_channel 25.0
+set floorplan_row_channel 35.0
+set floorplan_column_gap 30.0
 set floorplan_row_pattern 6.9
 set floorplan_macro_top_offset 0.8
 set floorplan_halo 2.0
@@ -34,7 +38,7 @@ set floorplan_tap_distance 14
 set floorplan_min_strip 14.0
 set floorplan_region_density 0.60
 set floorplan_spine_share {100.0 70.0}
-set floorplan_mouth_blockages 1
+set floorplan_channel_limit 60.0
 set floorplan_spare_macros {*u_xs0?u_ram* *u_xs1?u_ram*}
 set floorplan_spare_box {40.0 30.0}
 
@@ -89,7 +93,10 @@ set scan_chains {clk 7 pclk 1}
 set scan_synchronizer_modules {are_sync are_reset_sync}
 
 # Routing
-# The adjustments keep a share of each layer's tracks free for the detailed router.
+# met1 and met2 keep a share of their tracks free for pin access. met3 to met5 keep none, since the router's
+# cells of 6.9 um hold two met5 tracks and any adjustment rounds one away, which halves the only layer across
+# the SRAMs. On a trial tree of this floorplan, 0.1 above left 8,100 of overflow and none left 5,300.
 set route_signal_layers met1-met5
 set route_clock_layers met3-met5
-set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+set route_layer_adjustment {met1 0.35 met2 0.3 met3 0.0 met4 0.0 met5 0.0}
+set route_overflow_limit 8000

@@ -5,6 +5,7 @@
 # expect: chains
 # expect: supplies
 # expect: utilization
+# expect: outline
 # expect: layers
 
 set block [ord::get_db_block]
@@ -48,6 +49,12 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# Core stretched to the east by a third
+set core_box [$block getCoreArea]
+set wide [odb::Rect]
+$wide init [$core_box xMin] [$core_box yMin] [expr {int([$core_box xMax] + [$core_box dx] / 3)}] [$core_box yMax]
+$block setCoreArea $wide
 
 # Filler logic that raises the utilization by about five points
 set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
