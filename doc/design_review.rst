@@ -23,13 +23,13 @@ design, and the status column says where each stands at the commit that last cha
      - high
      - Four-phase handshake. The hold registers have no reset and load only while the request is low; the core
        captures them once at the synchronized request.
-     - bench runs ``reset_core`` and ``reset_apb`` (each reset in every clk cycle of a read and of a write)
+     - bench runs ``core_reset``, ``apb_reset`` and ``both_resets`` (each reset in every clk cycle of a read and of a write)
      - passed
    * - DR-2
      - The third iteration accumulates into a cross-spectrum bank that still holds the first iteration's sum.
      - high
      - The current bank is cleared by 128 zero writes during the load of each iteration's first line.
-     - bench runs ``rate_pos`` and ``rate_neg`` (three or more iterations, each compared), gate-level runs
+     - bench runs ``scene_positive`` and ``scene_negative`` (three or more iterations, each compared), gate-level runs
      - bench passed; gate level not run
    * - DR-3
      - The intensity step needs about 14.7 ns at ss_100C_1v60 against about 10.5 ns available.
@@ -63,7 +63,7 @@ design, and the status column says where each stands at the commit that last cha
      - medium
      - Cross-multiplied contrasts, zero intensity gives contrast zero, no strict peak gives drift zero and "no
        peak", an equal contrast is not rising, and the threshold is strict.
-     - bench run ``edges`` (all-zero block, flat correlation, drift at and above the threshold, equal contrasts,
+     - bench run ``stop_rules`` (all-zero block, flat correlation, drift at and above the threshold, equal contrasts,
        iteration limit)
      - passed
    * - DR-8
@@ -71,7 +71,7 @@ design, and the status column says where each stands at the commit that last cha
        data.
      - medium
      - On an address match the read is held for one cycle and returns the new word.
-     - bench run ``map`` (reads of every word during the write burst)
+     - bench run ``map_read`` (reads of every word during the write burst)
      - passed
    * - DR-9
      - A tree with 4 ns of insertion delay or 0.9 ns of skew passes sign-off, because the command's clock figures
@@ -111,7 +111,7 @@ design, and the status column says where each stands at the commit that last cha
      - medium
      - The drift rule comes first, and a drift stop reports that iteration's rate and drift; a contrast or limit
        stop reports the best iteration's rate with its own drift.
-     - reference model decision table, bench runs ``rate_pos``, ``rate_neg`` and ``edges``
+     - reference model decision table, bench runs ``scene_positive``, ``scene_negative`` and ``stop_rules``
      - passed
    * - DR-14
      - The 32-bit cross-spectrum sums of a 64-line block with a strong low-frequency pattern wrap at about line 37.

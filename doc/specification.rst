@@ -402,6 +402,60 @@ Adders on these paths are log-depth. The capture flop has only the half cycle af
 the slow corner once the macro's access time and the uncertainty are taken, so it sits within about 100 um of the
 macro's read pins.
 
+Floorplan
+=========
+
+The core is 1,927.9 x 1,341.0 um (1.44:1). Starting utilization is the cell area of the scan-inserted netlist,
+taps excluded, over the core less the macros, and it is 46%: 0.444 mm2 of cells against 1.620 mm2 of macros. The
+height follows from the three macro rows (397.5, 416.5 and 397.5 um) and their channels, and the width from the
+area.
+
+::
+
+    north: APB pins over the spine
+    +-----------+-----------+----------------+-----------+
+    | bank 2 MX | bank 3 MX |                |  xs 1 MX  |
+    +-----------+-----------+     spine      +-----------+
+    | input buffer  |  middle band               |  map  |
+    +-----------+-----------+     spine      +-----------+
+    | bank 0 R0 | bank 1 R0 |                |  xs 0 R0  |
+    +-----------+-----------+----------------+-----------+
+    south: clk at the southwest corner, rst_n, scan
+
+Every macro has pins on all four edges, data on met4 at the top and bottom and address and selects on met3 at
+the sides, so each one needs a channel on every side. The south row stands in R0 and the north row in MX, so the
+read data of all four working banks face the rows around the middle band. Macros are not rotated, and each top
+edge lies 0.8 um above a multiple of the kit's 6.9 um row pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - Carries
+   * - along the core edges
+     - 25 um
+     - the outer faces' pins (write data of the working banks, stream and result pins)
+   * - between the macro rows
+     - 35 um
+     - the inner faces' pins (read data), the trunk of the clock
+   * - between the two west columns
+     - 30 um
+     - the side pins (addresses and selects)
+
+A soft blockage keeps every channel, and every strip along a macro's outer face, free of logic. Repair buffers
+and the clock tree may still be legalized there. The logic then fills the middle band, between the input buffer
+and the map bank, and the spine, which runs from the south edge to the north edge between the west columns and
+the cross-spectrum banks. Together they hold the cells at a placement density of 0.69. The first floorplan let
+the placer fill 40 um channels, whose logic sent its nets out of the channels on too few tracks, and global
+routing overflowed (runs/place_02 compares the arrangements).
+
+The west side of each cross-spectrum bank has a 40 x 30 um patch of free sites next to its write enables, kept
+by a soft blockage for the bright-target change. The grid has met1 rails, met4 vertical straps (1.6 um every
+27.14 um) and met5 horizontal straps (1.6 um every 27.2 um). The met5 straps cross every SRAM and drop onto its
+supply ring, and their ends on the west and east edges are the block's supply pins, where the chip's grid joins
+and from which the static IR drop is computed. Signals route on met1 to met5, clocks on met3 to met5.
+
 Clocks and resets
 =================
 
@@ -448,6 +502,26 @@ the access, loads the read data into a hold register of its own and raises its a
 transfer when it sees the acknowledge, drops the request, and raises a new one only after the acknowledge has
 fallen.
 
+Clock tree
+----------
+
+The clock enters at the southwest corner, 15 um from it on the south edge. Two root buffers beside the pin drive
+the trunk, one for the south edge channel and the spine, and one for the west edge channel and the channels
+between the rows, so that the clock never runs back towards the root. Each leg of the trunk starts with a
+``clkbuf_16`` and carries a ``clkbuf_8`` tap every 100 um. Every register and every one of the sixteen SRAM clock
+pins hangs on its nearest tap, so the SRAMs are clocked with the registers around them and not by a macro tree of
+their own. Below each tap, a leaf tree splits its pins by recursive bisection until a buffer drives at most 24 pins
+within 80 um. The peak unit's clock gate is copied once for each group of about 120 nearby registers, and every
+copy starts a short tree of its own.
+
+The longest planned clock path is about 2.9 mm of wire. Branches that arrive early get ``clkbuf_2`` pads ahead of
+their head pin, until every branch lies within 60 ps of the latest one's mean arrival at ss_100C_1v60. The tree is
+then fixed, the constraints are read again with the tree's latencies, and setup and hold are repaired at the slow
+and fast corners. The insertion delay to every clock pin, SRAM clock pins included, must be at most 3.5 ns and the
+skew at most 0.6 ns at every corner and in both modes; ``make check-clock-tree`` measures both on the final layout.
+
+``pclk`` has no trunk. Its 89 flops sit below the APB pins on the north edge, and their tree starts at the port.
+
 Modes and scan
 --------------
 
@@ -470,7 +544,7 @@ Bright-target hooks
 The base revision ships without the bright-target rule but carries what the rule needs. ``CTRL`` bits 21 to 16 are
 reserved and read as zero. The correlate unit holds the line intensity sum LS as a named register, and the write
 enable of the cross-spectrum banks' port 0 during an accumulate is a single gate on which one more term can land.
-The floorplan leaves free sites and spare gates beside the correlate unit and the cross-spectrum banks.
+The floorplan leaves free sites beside the correlate unit and the cross-spectrum banks.
 
 In the ECO revision ``CTRL`` bits 21 to 16 hold an exponent e. When e is not zero, a line whose LS is above 2^e is
 left out of the cross-spectrum sum (its accumulate writes are blocked), while it still counts in S1 and S2. The

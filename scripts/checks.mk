@@ -2,21 +2,21 @@
 
 THREADS ?= 4
 OPENROAD ?= openroad -no_splash -exit
-CHECKS_BUILD := build/checks
+CHECKS_BUILD ?= build/checks
 export THREADS
 
 # Databases
 # The stitched placement serves until the flow writes its final database, which then takes its place here.
-CHECK_FINAL_DB ?= build/are/scan_stitch.odb
+CHECK_FINAL_DB ?= $(ARE_BUILD_DIR)/scan_stitch.odb
 SCAN_DB ?= $(CHECK_FINAL_DB)
-SCAN_CHAINS ?= build/are/scan_chains.txt
-FOUR_STATE_NETLISTS ?= build/are/synth.v $(CHECK_FINAL_DB)
-CLOCK_DB ?= build/are/cts.odb
+SCAN_CHAINS ?= $(ARE_BUILD_DIR)/scan_chains.txt
+FOUR_STATE_NETLISTS ?= $(ARE_BUILD_DIR)/synth.v $(CHECK_FINAL_DB)
+CLOCK_DB ?= $(ARE_BUILD_DIR)/cts.odb
 CLOCK_MODES ?= func shift
 CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 # SPEF of the clock database, {corner} for each corner's file; empty estimates the wires from placement
 CLOCK_SPEF ?=
-CLOCK_NO_TREE_DB ?= build/are/scan_stitch.odb
+CLOCK_NO_TREE_DB ?= $(ARE_BUILD_DIR)/scan_stitch.odb
 
 .PHONY: check-scan check-scan-fault check-four-state check-four-state-fault check-clock-tree check-clock-tree-fault
 .PHONY: checks checks-fault
@@ -60,8 +60,8 @@ check-four-state: $(FOUR_STATE_NETLISTS)
 
 # make check-four-state-fault: in_ready forced unknown after the reset, on the synthesized netlist
 FOUR_STATE_FAULT := tests/cases/four_state_in_ready_x.v
-check-four-state-fault: build/are/synth.v $(FOUR_STATE_FAULT)
-	@$(call checks_fault,FOUR_STATE_NETLIST=build/are/synth.v FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state_fault \
+check-four-state-fault: $(ARE_BUILD_DIR)/synth.v $(FOUR_STATE_FAULT)
+	@$(call checks_fault,FOUR_STATE_NETLIST=$(ARE_BUILD_DIR)/synth.v FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state_fault \
 	    FOUR_STATE_FAULT=$(FOUR_STATE_FAULT) $(OPENROAD) scripts/four_state.tcl, \
 	    $(CHECKS_BUILD)/four_state_fault/four_state.log,four_state_in_ready_x,$$(sed -n 's/^\/\/ expect: //p' $(FOUR_STATE_FAULT)))
 

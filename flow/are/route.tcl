@@ -12,6 +12,7 @@ proc report_slack {stage} {
     report_worst_slack -max
     report_worst_slack -min
     report_tns -max
+    report_checks -path_delay max -group_path_count 5 -format end
 }
 
 # Layers
@@ -87,7 +88,10 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # Repair with routed wires
+# Routed wires run longer than the placement's estimate where they go round the SRAMs, so setup is repaired
+# again before hold.
 repair_design
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
