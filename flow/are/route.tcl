@@ -87,6 +87,10 @@ if {$overflow > $route_overflow_limit} {
 estimate_parasitics -global_routing
 report_slack "global route"
 
+# Later incremental routes keep only a few rip-up rounds. With the first route's 50, the antenna repair spent
+# over half an hour in each round re-routing its dirty nets around overflow that the first route had left.
+grt::set_congestion_iterations 5
+
 # Repair with routed wires
 # Routed wires run longer than the placement's estimate where they go round the SRAMs, so setup is repaired
 # again before hold.
@@ -99,6 +103,7 @@ global_route -end_incremental -congestion_report_file $congestion_report -allow_
 puts "route: global route overflow [overflow_of $congestion_report] after repair"
 estimate_parasitics -global_routing
 report_slack "global route repaired"
+write_db $build_dir/grt_repaired.odb
 
 # Antennas
 # The SRAM inputs carry gate area in the run-time LEF, so nets into them are repaired like any other.
