@@ -6,9 +6,10 @@ ARE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ARE_SOURCES := signoff/are.sources.toml
 export ARE_HANDOFF
 
-.PHONY: cts route final gds views report congestion-picture supply-sources check-supply-sources are-back-force
+.PHONY: cts grt route final gds views report congestion-picture supply-sources check-supply-sources are-back-force
 
 cts: $(ARE_BUILD_DIR)/cts.odb
+grt: $(ARE_BUILD_DIR)/grt.odb
 route: $(ARE_BUILD_DIR)/route.odb
 final: $(ARE_BUILD_DIR)/final.odb
 gds: $(ARE_BUILD_DIR)/final.gds
@@ -24,7 +25,8 @@ $(1): $(2) are-back-force
 endef
 
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/cts.inputs,flow/are/cts.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/scan_stitch.odb))
-$(eval $(call back_stamp,$(ARE_BUILD_DIR)/route.inputs,flow/are/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/cts.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/grt.inputs,flow/are/grt.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/cts.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/route.inputs,flow/are/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/grt.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/final.inputs,flow/are/finish.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/route.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/gds.inputs,flow/are/gds.py $(ARE_BUILD_DIR)/final.def))
 $(eval $(call back_stamp,$(ARE_HANDOFF)/views.inputs,flow/are/views.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/final.odb))
@@ -34,6 +36,11 @@ $(ARE_BUILD_DIR)/cts.odb: $(ARE_BUILD_DIR)/cts.inputs
 	@mkdir -p $(ARE_LOGS)
 	$(OPENROAD) flow/are/cts.tcl > $(ARE_LOGS)/cts.log 2>&1 || (tail -20 $(ARE_LOGS)/cts.log; exit 1)
 	@grep -h "^cts:\|^worst slack\|^tns" $(ARE_LOGS)/cts.log | tail -16
+
+$(ARE_BUILD_DIR)/grt.odb: $(ARE_BUILD_DIR)/grt.inputs
+	@mkdir -p $(ARE_LOGS)
+	$(OPENROAD) flow/are/grt.tcl > $(ARE_LOGS)/grt.log 2>&1 || (tail -20 $(ARE_LOGS)/grt.log; exit 1)
+	@grep -h "^grt:\|^worst slack\|^tns" $(ARE_LOGS)/grt.log
 
 $(ARE_BUILD_DIR)/route.odb: $(ARE_BUILD_DIR)/route.inputs
 	@mkdir -p $(ARE_LOGS)

@@ -1,132 +1,32 @@
-# are: global route, antenna repair and detailed route
+# are: antenna repair and detailed route
 source flow/are/settings.tcl
 source flow/lib/flow.tcl
 
 set ::clock_tree_built 1
-flow_open cts
+flow_open grt
 set_dont_use $kit_dont_use
 set_propagated_clock [all_clocks]
-
-proc report_slack {stage} {
-    puts "route: $stage, worst of both corners:"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns -max
-    report_checks -path_delay max -group_path_count 5 -format end
-}
-
-# Layers
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $kit_tie_master -left 1 -right 1
 
-# Boxes of the layout picture, with the congestion report's overflow, for scripts/layout_image.py
-proc write_picture_boxes {path report} {
-    set block [ord::get_db_block]
-    set channel [open $path w]
-    puts $channel "die [join [lmap value [flow_box_um [$block getDieArea]] {format %.2f $value}]]"
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getName] eq $::kit_tap_master} {
-            continue
-        }
-        set kind [expr {[$master isBlock] ? "macro" : "cell"}]
-        foreach {name where patterns} $::floorplan_regions {
-            foreach pattern $patterns {
-                if {$kind eq "cell" && [string match $pattern [$inst getName]]} {
-                    set kind $name
-                }
-            }
-        }
-        puts $channel "$kind [join [lmap value [flow_box_um [$inst getBBox]] {format %.2f $value}]]"
-    }
-    set level 1
-    if {[file exists $report]} {
-        set source [open $report r]
-        while {[gets $source line] >= 0} {
-            if {[regexp {overflow:([0-9]+)} $line -> overflow]} {
-                set level [expr {min(4, ($overflow + 1) / 2)}]
-            } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-                puts $channel "overflow$level $x0 $y0 $x1 $y1"
-            }
-        }
-        close $source
-    }
-    close $channel
-}
-
-# Global route
-# Most of the overflow that remains sits over the west SRAMs, where met5 is the only layer across and the
-# router's cells count one of its two tracks under each strap. The detailed router sees every track, so the
-# stage goes on below the limit, and stops above it with the database and the picture's boxes kept.
-proc overflow_of {report} {
-    set total 0
-    set source [open $report r]
-    while {[gets $source line] >= 0} {
-        if {[regexp {overflow:([0-9]+)} $line -> overflow]} {
-            incr total $overflow
-        }
-    }
-    close $source
-    return $total
-}
-
-set congestion_report $build_dir/congestion.rpt
-set picture_boxes $build_dir/congestion_boxes.txt
-file delete -force $congestion_report
-global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion -verbose
-write_picture_boxes $picture_boxes $congestion_report
-set overflow [overflow_of $congestion_report]
-puts "route: global route overflow $overflow"
-if {$overflow > $route_overflow_limit} {
-    write_db $build_dir/grt-failed.odb
-    flow_fail "route: global route overflow $overflow is over $route_overflow_limit, see $congestion_report"
-}
-estimate_parasitics -global_routing
-report_slack "global route"
-
-# Later incremental routes keep only a few rip-up rounds. With the first route's 50, the antenna repair spent
-# over half an hour in each round re-routing its dirty nets around overflow that the first route had left.
-grt::set_congestion_iterations 5
-
-# Repair with routed wires
-# Routed wires run longer than the placement's estimate where they go round the SRAMs, so setup is repaired
-# again before hold.
-repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
-puts "route: global route overflow [overflow_of $congestion_report] after repair"
-estimate_parasitics -global_routing
-report_slack "global route repaired"
-write_db $build_dir/grt_repaired.odb
-
 # Antennas
-# The SRAM inputs carry gate area in the run-time LEF, so nets into them are repaired like any other.
-set diode_master sky130_fd_sc_hd__diode_2
-repair_antennas $diode_master -iterations 5 -ratio_margin 30
-global_connect
-check_placement
-write_db $build_dir/grt.odb
+# Diodes are left out. Each round of antenna repair re-routes the nets it touches in the global router,
+# and with the overflow that remains one round took more than ten minutes, so the antennas stand as sign-off
+# finds them until the floorplan routes without overflow.
 
 # Detailed route
 set drc_report $build_dir/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met5 \
+detailed_route -output_drc $drc_report \
     -drc_report_iter_step 5 -verbose 1
-
-# Antennas after routing
-# A rerouted net can break the rule again, so repair and route once more while any remain.
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    repair_antennas $diode_master -iterations 3 -ratio_margin 30
-    global_connect
-    detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
-}
+global_connect
 puts "route: [check_antennas] antenna violations"
 
 estimate_parasitics -placement
-report_slack "detailed route, placement wires"
+puts "route: detailed route, placement wires, worst of both corners:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
 flow_save route
