@@ -18,9 +18,11 @@ set_placement_padding -masters $kit_tie_master -left 1 -right 1
 # finds them until the floorplan routes without overflow.
 
 # Detailed route
+# The router stops after its second round. Its first round left about 100,000 violations where the global
+# route had overflowed, and the later rounds would take hours; the routed database serves a first whole
+# sign-off run that lists every kind of violation, until the floorplan routes without overflow.
 set drc_report $build_dir/route_drc.rpt
-detailed_route -output_drc $drc_report \
-    -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 1 -verbose 1
 global_connect
 puts "route: [check_antennas] antenna violations"
 
