@@ -36,16 +36,22 @@ foreach net [list $supply_net $ground_net] {
 # Each point is the centre of the strap's end square, half a strap width in from the die edge, so that it
 # lies on the wire and not on its boundary.
 set points [dict create $supply_net {} $ground_net {}]
+set partial 0
 foreach key [lsort -real -index 1 [dict keys $straps]] {
     lassign $key net y0 y1
     lassign [dict get $straps $key] x0 x1
-    if {$x0 != $die_x0 || $x1 != $die_x1} {
-        flow_fail "supply_sources: $net strap at y $y0 runs from x $x0 to $x1, not from edge to edge"
-    }
     set width [expr {$y1 - $y0}]
     set y [expr {($y0 + $y1) / 2.0}]
-    dict lappend points $net [format {["met5", %.3f, %.3f]} [expr {$x0 + $width / 2.0}] $y]
-    dict lappend points $net [format {["met5", %.3f, %.3f]} [expr {$x1 - $width / 2.0}] $y]
+    if {$x0 == $die_x0} {
+        dict lappend points $net [format {["met5", %.3f, %.3f]} [expr {$x0 + $width / 2.0}] $y]
+    }
+    if {$x1 == $die_x1} {
+        dict lappend points $net [format {["met5", %.3f, %.3f]} [expr {$x1 - $width / 2.0}] $y]
+    }
+    if {$x0 != $die_x0 || $x1 != $die_x1} {
+        puts "supply_sources: $net strap at y $y0 runs from x $x0 to $x1, so only its ends on the die edge feed it"
+        incr partial
+    }
 }
 
 set channel [open $out w]
