@@ -56,3 +56,25 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "scan mode takes the reset ports straight to the flops, around their synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_reg", "u_regs.apb_ack_reg", "u_regs.core_alive_reg"]
+reason = "request and acknowledge of the four-phase APB handshake, and the core's out-of-reset flag, each through a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_write_reg", "u_apb.hold_addr[*]_reg", "u_apb.hold_wdata[*]_reg"]
+to = ["u_regs.request_write_reg", "u_regs.request_word[*]_reg", "u_regs.request_data[*]_reg"]
+reason = "APB hold registers, loaded only while the request is low and captured once when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apb_err_reg", "u_regs.apb_rdata[*]_reg"]
+to = ["u_apb.pslverr_reg", "u_apb.prdata[*]_reg"]
+reason = "core-side read data and error, held while the acknowledge is high and taken by the APB side when the synchronized acknowledge rises"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[3]", "res_data[4]", "res_data[5]", "res_data[6]", "res_data[7]"]
+reason = "bits 7 to 3 of the result word are zero in the interface's result format"
