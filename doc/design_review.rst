@@ -36,14 +36,16 @@ design, and the status column says where each stands at the commit that last cha
      - high
      - Seven-cycle pipeline cut by logic depth, log-depth adders, no stage over about 8.5 ns.
      - placed timing at ss_100C_1v60 with the worst path of each butterfly stage, in runs/
-     - open, edge 6 over budget
+     - open: edge 6 needs about 10 ns before repair (runs/place_01); after the tree's repair every stage
+       meets setup with placement wires (runs/route_02); routed timing not met
    * - DR-4
      - Three macro rows and four channels need about 1,386 um of height; the logic regions would sit at 75%.
      - high
      - Height from the rows, width from the area, the correlate and peak unit in the spine, regions sized for
        about 60%, tracks of every channel counted.
      - floorplan check (region density, channel tracks), first global route's congestion map in runs/
-     - open, channels over capacity
+     - open: channels kept free of logic (runs/place_02); 6,559 of global-route overflow after the tree,
+       over the west SRAMs (runs/route_02)
    * - DR-5
      - The bright-target exponent 0 would exclude every line.
      - high
@@ -80,7 +82,8 @@ design, and the status column says where each stands at the commit that last cha
      - No change to the limits. A project script measures insertion delay and skew with the SRAM clock pins at
        every corner and fails ``make signoff`` on a miss; the trunk runs along the south and west channels.
      - clock script on the first clock tree, figures in runs/
-     - met on a scratch run of the tree script with placement parasitics; make cts and the final layout open
+     - met by ``make cts`` at every corner and in both modes with placement wires (runs/route_02); final
+       layout not measured
    * - DR-10
      - The cells limit of 80,000 lets a netlist of 120,000 cells pass the size check.
      - medium

@@ -61,3 +61,21 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 90.6% demand, 88,929
      - -
      - -
+   * - place_02
+     - 5e2c282
+     - global placement, floorplan variants and their global route
+     - -
+     - -
+     - -
+     - 11,679 on the placed design
+     - -
+     - 45.98% starting utilization, 1,927.9 x 1,341.0 um
+   * - route_02
+     - 1d2c71b
+     - detailed route (two rounds), GDS, whole sign-off run
+     - -4.41 at sign-off
+     - -49.0 at sign-off
+     - met at every corner
+     - 6,559 after the tree
+     - 111,175 router violations
+     - insertion 2.818 ns, skew 0.272 ns at ss

@@ -7,7 +7,7 @@ spectrum, interpolates the drift between the looks and corrects the rate, for up
 flat block, `are`, on sky130hd at 80 MHz, with eight SRAM macros and registers on APB. The revision with the
 bright-target rule is `are_eco`.
 
-![layout](runs/place_01/placement.png)
+![layout](runs/route_02/layout.png)
 
 ## Targets and results
 
@@ -15,26 +15,34 @@ Each figure names the run and the commit that made it. The block is not signed o
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | at most 800 cycles a line | 756 | bench `workload`, 55ad290 |
-| Size | about 40,000 placed cells, 80,000 at most | 49,316 synthesized cells | runs/synth_01, 6c99068 |
-| RTL bench, coverage, mutants | every run passes, 90% lines and branches, 26/30 and 14/20 mutants | pass | build of 55ad290, `make signoff-function` |
-| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | +0.06 ns at global placement after a trial repair; routed timing not reached | runs/place_01, ea5edee |
-| Hold at ss_100C_1v60 and ff_n40C_1v95 | >= 0 | not reached | |
-| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 2.864 ns and 0.262 ns at ss in both modes, placement parasitics, on a scratch run of the tree script; `make cts` itself stops on taps inside the spare-site blockages | runs/route_01 |
-| Starting utilization, aspect | 46%, about 1.4:1 | 45.99%, 1,859.8 x 1,389.9 um (1.34:1) | runs/place_01, ea5edee |
-| Routing on met1 to met5 | no overflow, clean | global route overflows: 88,929 on the finished RTL, met1 and met2 at 105% and 107% (miss) | runs/route_01 |
-| Static IR drop per rail | 3% | not reached | |
-| DRC, LVS, antennas | clean | not reached | |
+| Throughput | at most 800 cycles a line | 756 | bench `workload` in the sign-off run, runs/route_02, 1d2c71b |
+| Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 54,172 placed | runs/route_02, 1d2c71b |
+| RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.8% branches, 28 of 30 and 20 of 20 mutants | runs/route_02, 1d2c71b |
+| Gate-level bench, equivalence | pass | pass on the final netlist | runs/route_02, 1d2c71b |
+| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -4.41 ns, 76 endpoints, extracted parasitics (miss) | runs/route_02, 1d2c71b |
+| Hold at ss_100C_1v60 and ff_n40C_1v95 | >= 0 | +0.058 ns | runs/route_02, 1d2c71b |
+| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 2.818 ns and 0.272 ns at ss, both modes, placement wires on the tree's database; not yet measured on the final layout | runs/route_02, 5e2c282 |
+| Port register skew | 0.5 ns | 2.05 ns at ss (miss) | runs/route_02, 1d2c71b |
+| Starting utilization, aspect | 46%, about 1.4:1 | 45.98%, 1,927.9 x 1,341.0 um (1.44:1) | runs/place_02, 5e2c282 |
+| Routing on met1 to met5 | no overflow, clean | 6,559 global-route overflow after the tree; 20,750 router violations after two rounds of the detailed router (miss) | runs/route_02, 1d2c71b |
+| Antennas | none | 803 nets (miss) | runs/route_02, 1d2c71b |
+| Slew, capacitance | the kit's and the SDC's limits | 6,772 pins over the slew limit at ss (miss) | runs/route_02, 1d2c71b |
+| Static IR drop per rail | 3% | 0.38% (estimate: SRAMs at 5 mW each), 123.8 mW | runs/route_02, 1d2c71b |
+| DRC, LVS | clean | 19,823 DRC violations, 1,744 shorts (miss) | runs/route_02, 1d2c71b |
 
-What is not met stands in `signoff/pending`. The channels between the macros cannot carry the buses of the
-logic that sits in and around them, so the next floorplan gives the logic one contiguous area beside the banks'
-read pins (runs/route_01). Until a routed database exists there is no GDS and no whole sign-off run.
+What is not met stands in `signoff/pending`. The first route of the full block reaches a GDS, but its detailed
+route was stopped after two rounds: the nets between the middle band and the west SRAMs cross those macros on
+met5, where the global route still overflows, and the shorts and detours there cause the misses above
+(runs/route_02). The project's own checks (`make signoff`) have not yet run on the final layout.
+
+The RTL is frozen at commit 3f45547. From there on, a change to `rtl/` needs a reason from a report, a review
+or a failing test, recorded in `runs/` or in the review table (`doc/design_review.rst`).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification with floorplan and clocking, interface, design review table, verification record |
 | `model/` | bit-exact reference model, generators of the trigonometric table and of the bench cases |
 | `rtl/` | Verilog of the block, one module per file |
 | `tb/` | top-level testbench, SRAM simulation models, scan and four-state benches |
@@ -42,7 +50,7 @@ read pins (runs/route_01). Until a routed database exists there is no GDS and no
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with a shared library |
 | `scripts/` | the project's own checks and report helpers |
-| `signoff/` | sign-off configuration and the limits of the specification |
+| `signoff/` | sign-off configuration, the limits of the specification, the IR feed points, open items |
 | `runs/` | records of the runs that decided something |
 
 ## Tools
@@ -60,5 +68,8 @@ installed; only its SIGNOFF PASS counts as signed off.
 | `make unit` | unit benches of every RTL unit |
 | `make bench-all` | the eleven top-level bench runs |
 | `make place` | synthesis, floorplan, grid, scan replacement, placement and scan stitching |
+| `make gds` | the flow on to the clock tree, routing, fill, final database and GDS |
+| `make views` | hand-off views: GDS, abstract LEF, netlist, SDC by mode, SPEF and Liberty by corner |
+| `make signoff` | every stage from a clean checkout to GDS and the views, then the sign-off command and the project's own checks with their planted faults; it fails on a miss that `signoff/pending` does not list |
 
-`build/` holds every result and is rebuilt from the committed files.
+`build/` holds every result and is rebuilt from the committed files. `make signoff` takes hours and runs outside CI.
