@@ -126,6 +126,17 @@ are the wires the global route took across the macros. Sign-off itself counted 2
 than the router's own 111,175 markers. The run's verdict was SIGNOFF FAIL, with routing open; a second run with
 ``--record`` writes the project's figures into ``runs/signoff.csv``.
 
+Own checks on the final layout
+------------------------------
+
+``own_checks.txt`` holds the project's checks on the final database, run one by one after the sign-off run (not
+yet through ``make signoff``). The scan shift simulation of the final netlist shifts every chain (689 or 690
+``clk`` flops on chains 0 to 6, 89 ``pclk`` flops on chain 7), and the four-state simulation finds no control
+output unknown after reset on the synthesized and the final netlists. The clock check gives 2.820 ns of insertion
+delay and 0.272 ns of skew at ss_100C_1v60 in both modes, but with wires estimated from the placement, since the
+hand-off SPEF was not written. The sign-off run's extracted parasitics put the input buffer's registers at
+5.42 ns, so the clock targets on the final layout are not met there.
+
 Next
 ----
 

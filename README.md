@@ -21,7 +21,7 @@ Each figure names the run and the commit that made it. The block is not signed o
 | Gate-level bench, equivalence | pass | pass on the final netlist | runs/route_02, 1d2c71b |
 | Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -4.41 ns, 76 endpoints, extracted parasitics (miss) | runs/route_02, 1d2c71b |
 | Hold at ss_100C_1v60 and ff_n40C_1v95 | >= 0 | +0.058 ns | runs/route_02, 1d2c71b |
-| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 2.818 ns and 0.272 ns at ss, both modes, placement wires on the tree's database; not yet measured on the final layout | runs/route_02, 5e2c282 |
+| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 2.820 ns and 0.272 ns at ss, both modes, on the final layout with wires estimated from the placement; with the sign-off run's extracted wires the input buffer's port registers are clocked at up to 5.42 ns (miss) | runs/route_02, 1d2c71b |
 | Port register skew | 0.5 ns | 2.05 ns at ss (miss) | runs/route_02, 1d2c71b |
 | Starting utilization, aspect | 46%, about 1.4:1 | 45.98%, 1,927.9 x 1,341.0 um (1.44:1) | runs/place_02, 5e2c282 |
 | Routing on met1 to met5 | no overflow, clean | 6,559 global-route overflow after the tree; 20,750 router violations after two rounds of the detailed router (miss) | runs/route_02, 1d2c71b |
@@ -33,7 +33,7 @@ Each figure names the run and the commit that made it. The block is not signed o
 What is not met stands in `signoff/pending`. The first route of the full block reaches a GDS, but its detailed
 route was stopped after two rounds: the nets between the middle band and the west SRAMs cross those macros on
 met5, where the global route still overflows, and the shorts and detours there cause the misses above
-(runs/route_02). The project's own checks (`make signoff`) have not yet run on the final layout.
+(runs/route_02). The project's own checks ran one by one on the final layout (scan shift, four-state and clock tree pass, the clock tree with estimated wires), not yet through `make signoff`.
 
 The RTL is frozen at commit 3f45547. From there on, a change to `rtl/` needs a reason from a report, a review
 or a failing test, recorded in `runs/` or in the review table (`doc/design_review.rst`).
