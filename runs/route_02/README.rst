@@ -124,7 +124,10 @@ mcon spacing (469), in the same places as the router's markers. LVS found 1,744 
 SRAMs' inner met1 and met2 at their edges (5,872 places on the 1 kbyte macros, 1,103 on the input buffer), which
 are the wires the global route took across the macros. Sign-off itself counted 20,750 router violations, fewer
 than the router's own 111,175 markers. The run's verdict was SIGNOFF FAIL, with routing open; a second run with
-``--record`` writes the project's figures into ``runs/signoff.csv``.
+``--record`` on 2dc7583 wrote the figures into ``runs/signoff.csv`` (``signoff_record.txt``). With the new
+entries, crossings, structure and placement pass there. Routing, antenna, slack, clocks and electrical are open
+under their pending rows. DRC and LVS still fail, because their pending rows were added after that run had read
+the list.
 
 Own checks on the final layout
 ------------------------------
