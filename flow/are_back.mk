@@ -6,11 +6,12 @@ ARE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ARE_SOURCES := signoff/are.sources.toml
 export ARE_HANDOFF
 
-.PHONY: cts grt route final gds views report congestion-picture supply-sources check-supply-sources are-back-force
+.PHONY: cts grt route repair final gds views report congestion-picture supply-sources check-supply-sources are-back-force
 
 cts: $(ARE_BUILD_DIR)/cts.odb
 grt: $(ARE_BUILD_DIR)/grt.odb
 route: $(ARE_BUILD_DIR)/route.odb
+repair: $(ARE_BUILD_DIR)/repair.odb
 final: $(ARE_BUILD_DIR)/final.odb
 gds: $(ARE_BUILD_DIR)/final.gds
 views: $(ARE_HANDOFF)/views.done
@@ -27,7 +28,8 @@ endef
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/cts.inputs,flow/are/cts.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/scan_stitch.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/grt.inputs,flow/are/grt.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/cts.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/route.inputs,flow/are/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/grt.odb))
-$(eval $(call back_stamp,$(ARE_BUILD_DIR)/final.inputs,flow/are/finish.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/route.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/repair.inputs,flow/are/repair.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/route.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/final.inputs,flow/are/finish.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/repair.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/gds.inputs,flow/are/gds.py $(ARE_BUILD_DIR)/final.def))
 $(eval $(call back_stamp,$(ARE_HANDOFF)/views.inputs,flow/are/views.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/final.odb))
 
@@ -46,6 +48,11 @@ $(ARE_BUILD_DIR)/route.odb: $(ARE_BUILD_DIR)/route.inputs
 	@mkdir -p $(ARE_LOGS)
 	$(OPENROAD) flow/are/route.tcl > $(ARE_LOGS)/route.log 2>&1 || (tail -20 $(ARE_LOGS)/route.log; exit 1)
 	@grep -h "^route:\|^worst slack\|^tns" $(ARE_LOGS)/route.log
+
+$(ARE_BUILD_DIR)/repair.odb: $(ARE_BUILD_DIR)/repair.inputs
+	@mkdir -p $(ARE_LOGS)
+	$(OPENROAD) flow/are/repair.tcl > $(ARE_LOGS)/repair.log 2>&1 || (tail -20 $(ARE_LOGS)/repair.log; exit 1)
+	@grep -h "^repair:" $(ARE_LOGS)/repair.log
 
 $(ARE_BUILD_DIR)/final.odb $(ARE_BUILD_DIR)/final.def $(ARE_BUILD_DIR)/final.v &: $(ARE_BUILD_DIR)/final.inputs
 	@mkdir -p $(ARE_LOGS)

@@ -3,7 +3,7 @@ source flow/are/settings.tcl
 source flow/lib/flow.tcl
 
 set ::clock_tree_built 1
-flow_open route
+flow_open repair
 set block [ord::get_db_block]
 
 # Fill

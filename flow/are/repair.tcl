@@ -1,0 +1,39 @@
+# are: antenna repair on the detailed route, and the router's further rounds
+source flow/are/settings.tcl
+source flow/lib/flow.tcl
+
+set ::clock_tree_built 1
+flow_open route
+set block [ord::get_db_block]
+set_dont_use $kit_dont_use
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_placement_padding -masters $kit_tie_master -left 1 -right 1
+
+# Diodes
+# The repair reads the routed wires and puts a diode beside each gate that a wire breaks the rule for. Every
+# placed cell is locked while it runs, so that its legalizer moves only the diodes and the routed wires of
+# the other cells stay valid. Jumpers are left out, since they would need the global route again.
+puts "repair: [check_antennas] antenna violations on the detailed route"
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set diodes [repair_antennas -diode_only -allow_congestion]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "repair: $diodes diodes"
+
+# Route of what the diodes changed
+# Started on a routed database, the router's first round routes again the nets that the diodes changed,
+# and the next two work round the markers near them. Only the fourth works round the markers that the route
+# stage left, and it is the last, since such a round takes about half an hour here (runs/route_05).
+set drc_report $build_dir/repair_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
+global_connect
+puts "repair: [check_antennas -report_file $build_dir/repair_antennas.rpt] antenna violations after the repair"
+flow_save repair
