@@ -4,7 +4,7 @@ Antenna repair on the global route, two narrower channels, and a release run
 Antenna repair on the global route
 ----------------------------------
 
-We tried the repair that the kit's flows use: ``repair_antennas -iterations 3 -ratio_margin 30`` at the end of
+The repair that the kit's flows use was tried: ``repair_antennas -iterations 3 -ratio_margin 30`` at the end of
 the global route stage, after the repair with routed wires, so that the detailed router starts with the diodes in
 place (548aefc, on the tree's database of runs/route_03, 8 threads). ``antenna_repair.txt`` holds the stage's
 lines. The router's own count fell from 1,355 to 248 before the third round's diodes, with 5,060 diodes and 934
@@ -29,7 +29,7 @@ Narrower channels
 -----------------
 
 The floorplan check counts few nets leaving the east edge channel (4 to 7 of 62 tracks) and the gaps between the
-two west columns (12 to 16 of 75), so we narrowed them and gave the width to the spine. Judged at the first global
+two west columns (12 to 16 of 75), so they were narrowed and their width went to the spine. Judged at the first global
 route after the tree (6 threads, same flow otherwise):
 
 .. list-table::

@@ -25,7 +25,7 @@ butterfly counted once per module and twice in the total).
 The lanes cost more than the plan's estimate of 7,000 cells each. One butterfly is 8,423 cells and one dechirp lane
 about 5,100, and the correlate unit's four intensity squarers add about 4,400. With one butterfly the block would
 come nearer the planned 40,000 placed cells, but it would take about 1,500 cycles a line, and the specification's
-throughput goal is at most 800 cycles a line. We keep two butterflies, since that meets the goal and stays well
-inside the limit of 80,000 cells, and we correct the size estimate to about 54,000 placed cells (the synthesized
+throughput goal is at most 800 cycles a line. The block keeps two butterflies, since that meets the goal and stays
+well inside the limit of 80,000 cells, and the size estimate is corrected to about 54,000 placed cells (the synthesized
 count plus about 10% for repair and the clock tree) instead of adding or removing logic. This departs from the
 plan's rule of taking the value nearer 40,000, for the reason given.
