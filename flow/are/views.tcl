@@ -10,9 +10,14 @@ set_thread_count $threads
 set ::clock_tree_built 1
 
 # Timing views of one corner
-# The platform's extraction rules have one corner, so every corner's SPEF comes from the same rules and
-# the corners differ in their cell Liberty only.
+# Each corner's SPEF comes from the kit's extraction rules of its own set, as the repair stage's do: the
+# maximum set at the slow corner, the nominal at the typical and the minimum at the fast one.
+set rules_of {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 if {$corner ne ""} {
+    if {![dict exists $rules_of $corner]} {
+        flow_fail "views: no extraction rules for $corner"
+    }
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rules_of $corner].calibre
     define_corners $corner
     read_liberty -corner $corner [kit_cell_lib $corner]
     foreach master $sram_masters {
@@ -29,7 +34,7 @@ if {$corner ne ""} {
     set spef $out/are_$corner.spef
     file delete $spef
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $rules
     write_spef $spef
     if {![file exists $spef]} {
         flow_fail "views: extraction at $corner gave no parasitics"
