@@ -28,7 +28,7 @@ endef
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/cts.inputs,flow/are/cts.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/scan_stitch.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/grt.inputs,flow/are/grt.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/cts.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/route.inputs,flow/are/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/grt.odb))
-$(eval $(call back_stamp,$(ARE_BUILD_DIR)/repair.inputs,flow/are/extract.tcl flow/are/repair.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/route.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/repair.inputs,flow/are/repair.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/route.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/final.inputs,flow/are/finish.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/repair.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/gds.inputs,flow/are/gds.py $(ARE_BUILD_DIR)/final.def))
 $(eval $(call back_stamp,$(ARE_HANDOFF)/views.inputs,flow/are/views.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/final.odb))
@@ -49,16 +49,10 @@ $(ARE_BUILD_DIR)/route.odb: $(ARE_BUILD_DIR)/route.inputs
 	$(OPENROAD) flow/are/route.tcl > $(ARE_LOGS)/route.log 2>&1 || (tail -20 $(ARE_LOGS)/route.log; exit 1)
 	@grep -h "^route:\|^worst slack\|^tns" $(ARE_LOGS)/route.log
 
-# The repair reads the route's SPEF of each corner of the flow, each extracted in a session of its own.
-ARE_FLOW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 $(ARE_BUILD_DIR)/repair.odb: $(ARE_BUILD_DIR)/repair.inputs
 	@mkdir -p $(ARE_LOGS)
-	@for corner in $(ARE_FLOW_CORNERS); do \
-	    EXTRACT_CORNER=$$corner $(OPENROAD) flow/are/extract.tcl > $(ARE_LOGS)/extract_$$corner.log 2>&1 \
-	        || { tail -20 $(ARE_LOGS)/extract_$$corner.log; exit 1; }; \
-	    grep -h "^extract:" $(ARE_LOGS)/extract_$$corner.log; done
 	$(OPENROAD) flow/are/repair.tcl > $(ARE_LOGS)/repair.log 2>&1 || (tail -20 $(ARE_LOGS)/repair.log; exit 1)
-	@grep -h "^repair:\|^worst slack\|^tns" $(ARE_LOGS)/repair.log
+	@grep -h "^repair:" $(ARE_LOGS)/repair.log
 
 $(ARE_BUILD_DIR)/final.odb $(ARE_BUILD_DIR)/final.def $(ARE_BUILD_DIR)/final.v &: $(ARE_BUILD_DIR)/final.inputs
 	@mkdir -p $(ARE_LOGS)

@@ -10,8 +10,8 @@ set_thread_count $threads
 set ::clock_tree_built 1
 
 # Timing views of one corner
-# Each corner's SPEF comes from the kit's extraction rules of its own set, as the repair stage's do: the
-# maximum set at the slow corner, the nominal at the typical and the minimum at the fast one.
+# Each corner's SPEF comes from the kit's extraction rules of its own set: the maximum set at the slow
+# corner, the nominal at the typical and the minimum at the fast one.
 set rules_of {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 if {$corner ne ""} {
     if {![dict exists $rules_of $corner]} {
