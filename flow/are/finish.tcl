@@ -37,7 +37,7 @@ if {[llength $failures]} {
     flow_fail "finish: [join $failures {, }]"
 }
 
-# Antennas are left to sign-off, and the count is shown here
+# Nets that still break an antenna rule after the repair stage, counted here and judged at sign-off
 puts "finish: [check_antennas] antenna violations"
 
 # Final views
