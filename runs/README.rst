@@ -133,3 +133,48 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 1,563 after the tree, 3,363 after repair
      - 62,172 router violations
      - the same as route_03
+   * - route_05, diodes on the detailed route
+     - c21b230
+     - repair stage (diodes and four router rounds), GDS, whole sign-off run with ``--record``
+     - -4.40 at sign-off
+     - -63.7 at sign-off
+     - -0.016 at ff_n40C_1v95
+     - 1,563 after the tree, 3,363 after repair
+     - 59,357 router violations, 10,073 in the GDS
+     - 107 antenna nets, 2,224 diodes
+   * - route_05, router rounds without diodes
+     - c21b230, a trial of the repair stage without the diodes
+     - four router rounds on the routed database of route_03
+     - -
+     - -
+     - -
+     - -
+     - 56,576 router violations
+     - 763 antenna nets
+   * - route_05, hold repair
+     - 24f9d45
+     - repair stage in the release checkout, stopped with DRT-0206 after its fourth round
+     - -4.76 with the kit's extraction rules
+     - -75.3
+     - -0.02, 5 hold buffers
+     - -
+     - 59,459 router violations
+     - -
+   * - route_05, setup repair by sizing
+     - 24f9d45 with a setup repair, a trial
+     - repair stage, stopped with DRT-1231 in its first router round
+     - -2.33 estimated after the repair
+     - -5.8
+     - -
+     - -
+     - -
+     - 221 cells resized
+   * - route_05, release run
+     - a705891
+     - ``make signoff`` in the release checkout: repair stage, fill, GDS, views, sign-off command, own checks
+     - -4.40 at sign-off
+     - -63.7 at sign-off
+     - -0.016 at ff_n40C_1v95
+     - 1,563 after the tree, 3,363 after repair
+     - 59,357 router violations, 10,073 in the GDS
+     - the same as c21b230; insertion 5.212 ns, skew 2.543 ns at ss

@@ -7,7 +7,7 @@ spectrum, interpolates the drift between the looks and corrects the rate, for up
 flat block, `are`, on sky130hd at 80 MHz, with eight SRAM macros and registers on APB. The revision with the
 bright-target rule is `are_eco`.
 
-![layout](runs/route_03/layout.png)
+![layout](runs/route_05/layout.png)
 
 ## Targets and results
 
@@ -15,37 +15,46 @@ Each figure names the run and the commit that made it. The block is not signed o
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | at most 800 cycles a line | 756 | bench `workload` in `make signoff` of d841eb4, runs/route_04 |
-| Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 54,172 placed | runs/route_02, 1d2c71b |
-| RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.8% branches, 29 of 30 and 20 of 20 mutants | `make signoff` of d841eb4, runs/route_04 |
-| Gate-level bench, equivalence | pass | pass on the final netlist | `make signoff` of d841eb4, runs/route_04 |
-| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -4.79 ns, 86 endpoints, extracted parasitics (miss) | `make signoff` of d841eb4, runs/route_04 |
-| Hold at ss_100C_1v60 and ff_n40C_1v95 | >= 0 | -0.020 ns at ff_n40C_1v95, 2 endpoints (miss) | `make signoff` of d841eb4, runs/route_04 |
-| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 5.229 ns and 2.544 ns at ss with the extracted wires of the final layout (miss); 2.820 ns and 0.272 ns with wires estimated from the placement | `make signoff` of d841eb4, runs/route_04; runs/route_02 |
-| Port register skew | 0.5 ns | 1.64 ns at ss (miss) | `make signoff` of d841eb4, runs/route_04 |
+| Throughput | at most 800 cycles a line | 756 | bench `workload` in `make signoff` of a705891, runs/route_05 |
+| Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 56,353 placed with 2,224 diodes | `make signoff` of a705891, runs/route_05 |
+| RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.8% branches, 29 of 30 and 20 of 20 mutants | `make signoff` of a705891, runs/route_05 |
+| Gate-level bench, equivalence | pass | pass on the final netlist | `make signoff` of a705891, runs/route_05 |
+| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -4.40 ns, 72 endpoints, extracted parasitics (miss) | `make signoff` of a705891, runs/route_05 |
+| Hold at every corner | >= 0 | -0.016 ns at ff_n40C_1v95 and -0.006 ns at tt_025C_1v80, one endpoint each (miss) | `make signoff` of a705891, runs/route_05 |
+| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 5.212 ns and 2.543 ns at ss with the hand-off SPEF of the final layout (miss); 2.820 ns and 0.272 ns with wires estimated from the placement | `make signoff` of a705891, runs/route_05; runs/route_02 |
+| Port register skew | 0.5 ns | 1.63 ns at ss (miss) | `make signoff` of a705891, runs/route_05 |
 | Starting utilization, aspect | 46%, about 1.4:1 | 45.98%, 1,927.9 x 1,341.0 um (1.44:1) | runs/place_02, 5e2c282 |
-| Routing on met1 to met5 | no overflow, clean | 1,563 global-route overflow after the tree; 62,172 router markers after four rounds, 18,863 violations by the command (miss) | `make signoff` of d841eb4, runs/route_04 |
-| Antennas | none | 762 nets (miss) | `make signoff` of d841eb4, runs/route_04 |
-| Slew, capacitance | the kit's and the SDC's limits | 6,496 pins over the slew limit and 66 over capacitance at ss (miss) | `make signoff` of d841eb4, runs/route_04 |
-| Static IR drop per rail | 3% | 0.37% VDD, 0.29% VSS (estimate: SRAMs at 5 mW each), 123.7 mW | `make signoff` of d841eb4, runs/route_04 |
-| DRC, LVS | clean | 11,420 DRC violations, 647 shorts (miss) | `make signoff` of d841eb4, runs/route_04 |
+| Routing on met1 to met5 | no overflow, clean | 1,563 global-route overflow after the tree; 62,172 router markers after the route stage's four rounds, 59,357 after the repair stage's; 18,156 violations by the command (miss) | `make signoff` of a705891, runs/route_05 |
+| Antennas | none | 107 nets after the repair stage's diodes, 762 before (miss) | `make signoff` of a705891, runs/route_05 |
+| Slew, capacitance | the kit's and the SDC's limits | 6,820 pins over the slew limit and 79 over capacitance at ss (miss) | `make signoff` of a705891, runs/route_05 |
+| Static IR drop per rail | 3% | 0.37% VDD, 0.29% VSS (estimate: SRAMs at 5 mW each), 123.7 mW | `make signoff` of a705891, runs/route_05 |
+| DRC, LVS | clean | 10,073 DRC violations, 463 shorts (miss) | `make signoff` of a705891, runs/route_05 |
 
 What is not met stands in `signoff/pending`. The block is routed to a GDS, but not clean. With the global
 router's view of met5 over the SRAMs corrected, the overflow after the tree fell from 6,559 to 1,563, and the
 detailed router leaves 62,172 markers after its fourth round, mostly met1 and met2 in the middle band and the
 spine, whose cells cover about 77% of their area after repair (runs/route_03). This is the third floorplan
 attempt that misses a clean route, and the density of the logic areas at 46% starting utilization limits it.
-The flow has no antenna repair. Diodes on the global route cut the router's count of violations from 1,355 to
-248, but the nets that got them were routed again round the crowded logic, and setup at global route fell from
--2.82 to -16.36 ns (runs/route_04). A repair after the detailed route, for antennas or timing, would cost another
-detailed route of more than 30 minutes a round on this database, so none runs.
 
-`make signoff` ran from a clean checkout of d841eb4 with 8 threads and rebuilt every stage, the views and the
-sign-off run, and reproduced the routed database of runs/route_03 byte for byte (runs/route_04). The command
-ended `SIGNOFF OPEN`, with every miss under a row of `signoff/pending`, and `make signoff` passed: the own checks
-passed for the floorplan, the scan shift of all eight chains and the four-state simulation, each planted fault
-was caught, and the clock tree check misses with extracted wires under its pending row. The worst path of each
-mode and corner is in runs/route_04/paths_signoff.txt.
+The repair stage works on the routed database (runs/route_05). It puts a diode beside each gate that a routed
+wire breaks the antenna rule for, with every other cell locked, and runs the detailed router's four rounds
+again: the nets that break a rule fell from 762 to 107, the router's markers from 62,172 to 59,357, and at
+sign-off DRC from 11,420 to 10,073 and the shorts from 647 to 463. Diodes on the global route had cut the
+violations too, but their nets were routed again round the crowded logic, and setup at global route fell from
+-2.82 to -16.36 ns (runs/route_04). A hold repair in the same stage, with each corner's SPEF extracted by the
+kit's rules, saw the same slack as sign-off and ended without an error in a trial of one router round, but in
+the release run the router stopped after its fourth round on a connectivity break (DRT-0206), so it is not in
+the flow. Setup repair by sizing
+brought the estimate from -4.76 to -2.33 ns, and the router then stopped on a pin without an access point
+(DRT-1231); it is not in the flow either.
+
+`make signoff` ran with 8 threads in the release checkout, which had built every stage from a clean checkout
+before (runs/route_04) and reran only the stages whose inputs changed: the repair stage, fill, the GDS and the
+hand-off views, whose SPEF of each corner now comes from the kit's extraction rules of that corner. The command
+ended `SIGNOFF OPEN`, with 23 checks passed, the record among them, and every miss under a row of
+`signoff/pending`. `make signoff` passed: the own checks passed for the floorplan, the scan shift of all eight
+chains and the four-state simulation, each planted fault was caught, and the clock tree check misses under its
+pending row. The worst path of each mode and corner is in runs/route_05/paths_signoff.txt.
 
 The RTL is frozen at commit 3f45547. From there on, a change to `rtl/` needs a reason from a report, a review
 or a failing test, recorded in `runs/` or in the review table (`doc/design_review.rst`).
@@ -80,7 +89,7 @@ installed; only its SIGNOFF PASS counts as signed off.
 | `make unit` | unit benches of every RTL unit |
 | `make bench-all` | the eleven top-level bench runs |
 | `make place` | synthesis, floorplan, grid, scan replacement, placement and scan stitching |
-| `make gds` | the flow on to the clock tree, global and detailed routing, fill, final database and GDS |
+| `make gds` | the flow on to the clock tree, global and detailed routing, antenna repair on the route, fill, final database and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SDC by mode, SPEF and Liberty by corner |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then the sign-off command and the project's own checks with their planted faults; it fails on a miss that `signoff/pending` does not list |
 
