@@ -197,6 +197,13 @@ def accumulate(bank, terms):
     return clamped, saturated
 
 
+# Bright-target rule
+
+def line_left_out(bright_exp, line_sum):
+    # The exponent 0 turns the rule off, so that software written for the base keeps every line.
+    return bright_exp != 0 and line_sum > (1 << bright_exp)
+
+
 # One line
 
 @dataclass
@@ -320,6 +327,7 @@ class Config:
     drift_thresh: int
     int_shift: int
     max_iter: int
+    bright_exp: int = 0
 
     def check(self):
         assert 1 <= self.lines <= 64
@@ -328,6 +336,7 @@ class Config:
         assert 0 <= self.drift_thresh < (1 << 16)
         assert 0 <= self.int_shift < 32
         assert 1 <= self.max_iter <= MAX_ITERATIONS
+        assert 0 <= self.bright_exp < 64
 
 
 @dataclass
@@ -344,6 +353,7 @@ class Iteration:
     drift: int
     largest_sum: int
     saturated: bool
+    excluded: list
     lines: list = field(repr=False)
 
 
@@ -353,13 +363,17 @@ def run_iteration(number, config, block, rate):
     s2 = 0
     largest_sum = 0
     saturated = False
+    excluded = []
     traces = []
-    for line in block[:config.lines]:
+    for line_index, line in enumerate(block[:config.lines]):
         trace = process_line(line, rate, config.int_shift)
         s1 += trace.line_sum
         s2 += trace.square_sum
-        bank, line_saturated = accumulate(bank, trace.terms)
-        saturated = saturated or line_saturated
+        if line_left_out(config.bright_exp, trace.line_sum):
+            excluded.append(line_index)
+        else:
+            bank, line_saturated = accumulate(bank, trace.terms)
+            saturated = saturated or line_saturated
         largest_sum = max(largest_sum, max(abs(value) for value in bank))
         traces.append(trace)
     assert s1 < (1 << 32) and s2 < (1 << 48)
@@ -379,6 +393,7 @@ def run_iteration(number, config, block, rate):
         drift=drift,
         largest_sum=largest_sum,
         saturated=saturated,
+        excluded=excluded,
         lines=traces,
     )
 

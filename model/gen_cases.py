@@ -266,13 +266,30 @@ def build_cases():
         scene,
         model.STOP_CONTRAST, 4, 3, TRUE_RATE))
 
-    cases.append(Case(
+    bright = Case(
         "bright_target",
         "one bright target among weaker ones (LS of line 3 above 2^15, of the others below 2^10), "
         "rate error +2^20, converges at iteration 3",
         model.Config(lines=7, rate_init=TRUE_RATE + RATE_ERROR, rate_gain=HALF_GAIN, drift_thresh=600,
                      int_shift=12, max_iter=8),
         point_scene(13, 7, TRUE_RATE, strong=(3, 10000)),
+        model.STOP_CONVERGED, 3, 3, TRUE_RATE)
+    cases.append(bright)
+
+    cases.append(Case(
+        "bright_limit",
+        "the bright_target scene with e = 15, which leaves line 3 out of the cross-spectrum sum, and the other "
+        "lines add no term, so no peak at iteration 1",
+        replace(bright.config, bright_exp=15),
+        bright.block,
+        model.STOP_NO_PEAK, 1, 1))
+
+    cases.append(Case(
+        "bright_rule",
+        "the bright_target scene at INT_SHIFT = 8, where every line adds cross-spectrum terms, with e = 16, "
+        "which leaves line 3 out in every iteration and changes the correlation map, converges at iteration 3",
+        replace(bright.config, int_shift=8, bright_exp=16),
+        bright.block,
         model.STOP_CONVERGED, 3, 3, TRUE_RATE))
 
     cases.append(Case(
@@ -447,6 +464,22 @@ def stepped_s1(case, half, part, step):
     return total
 
 
+def check_bright_line(case, result, failures):
+    # Line 3 alone is left out in every iteration, and it still counts in S1 and S2 at the rate used
+    rule_off_config = replace(case.config, bright_exp=0)
+    for iteration in result.iterations:
+        if iteration.excluded != [3]:
+            failures.append(f"iteration {iteration.number} leaves out lines {iteration.excluded}, not line 3 "
+                            "alone")
+        kept = model.run_iteration(iteration.number, rule_off_config, case.block, iteration.rate)
+        if (iteration.s1, iteration.s2) != (kept.s1, kept.s2):
+            failures.append(f"iteration {iteration.number}: the line left out is missing from S1 or S2")
+    rule_off = model.run(rule_off_config, case.block)
+    if expect_words(result) == expect_words(rule_off):
+        failures.append("the result is the same as with the rule off")
+    return rule_off
+
+
 def check_case(case, result):
     notes = []
     failures = []
@@ -471,6 +504,32 @@ def check_case(case, result):
             if line_sums[3] <= 1 << 15 or others >= 1 << 10:
                 failures.append(f"line sums {line_sums} in iteration {iteration.number} do not single out line 3")
         notes.append(f"LS of line 3 {line_sums[3]}, of the others at most {others} (last iteration)")
+    if case.name == "bright_limit":
+        exponent = case.config.bright_exp
+        rule_off = check_bright_line(case, result, failures)
+
+        # The testbench runs the scene with these exponents too and expects the result with the rule off
+        for other in (exponent + 1, 63):
+            kept = model.run(replace(case.config, bright_exp=other), case.block)
+            left_out = [iteration.excluded for iteration in kept.iterations if iteration.excluded]
+            if expect_words(kept) != expect_words(rule_off) or left_out:
+                failures.append(f"e = {other} does not keep every line")
+        notes.append(f"LS of line 3 {result.iterations[0].lines[3].line_sum} is above 2^{exponent}, "
+                     f"e = {exponent + 1} and 63 keep every line")
+    if case.name == "bright_rule":
+        rule_off = check_bright_line(case, result, failures)
+
+        # Blocking every accumulate write must change the result, so every kept line adds a term
+        first = result.iterations[0]
+        terms = [sum(term != 0 for term in trace.terms) for trace in first.lines]
+        silent = [number for number, count in enumerate(terms) if number != 3 and count == 0]
+        if silent:
+            failures.append(f"lines {silent} add no cross-spectrum term in iteration 1")
+        changed = sum(word != word_off for iteration, iteration_off in zip(result.iterations, rule_off.iterations)
+                      for word, word_off in zip(iteration.map_words, iteration_off.map_words))
+        notes.append(f"LS {[trace.line_sum for trace in first.lines]}, non-zero terms {terms} (iteration 1)")
+        notes.append(f"{changed} map words differ from the run with the rule off, "
+                     f"drifts {[iteration.drift for iteration in rule_off.iterations]} with it off")
     if case.name == "flat_correlation":
         first = result.iterations[0]
         if any(len(set(trace.z_array)) != 1 for trace in first.lines):
@@ -541,7 +600,7 @@ def hex_words(words):
 def config_words(case, result):
     config = case.config
     return [config.lines, config.rate_init, config.rate_gain, config.drift_thresh, config.int_shift,
-            config.max_iter, result.iterations_run, 0]
+            config.max_iter, result.iterations_run, config.bright_exp]
 
 
 def expect_words(result):
@@ -598,7 +657,8 @@ Files
 
 ``config.hex`` (8 words)
     LINES, RATE_INIT, RATE_GAIN, DRIFT_THRESH, INT_SHIFT, MAX_ITER, the number of iterations the run takes
-    (the replays the testbench sends), and 0.
+    (the replays the testbench sends), and the bright-target exponent e for ``CTRL`` bits 21 to 16 (0 turns
+    the rule off).
 
 ``samples.hex`` (LINES x 256 words)
     The block, line by line, sample 0 first, each word {I, Q}. It is replayed unchanged in every iteration.

@@ -4,6 +4,7 @@ import os
 import random
 import sys
 import unittest
+from dataclasses import replace
 
 try:
     import numpy
@@ -36,6 +37,10 @@ def float_drift(config, block, rate):
     # Map drift in floating point, with the model's table phases so that only the arithmetic differs.
     cross = numpy.zeros(128, dtype=complex)
     for line in block[:config.lines]:
+        # The bright-target rule decides on the model's own line sum
+        if config.bright_exp and model.line_left_out(config.bright_exp,
+                                                     model.process_line(line, rate, config.int_shift).line_sum):
+            continue
         samples = to_complex(line)
         m = numpy.arange(256) - 128
         index = ((rate * m * m) % (1 << 32)) >> 22
@@ -153,6 +158,43 @@ class Evaluation(unittest.TestCase):
                 reference = float_drift(case.config, case.block, iteration.rate)
                 self.assertLessEqual(abs(iteration.drift - reference), DRIFT_TOLERANCE,
                                      f"{case.name} iteration {iteration.number}")
+
+
+class BrightRule(unittest.TestCase):
+
+    def test_limit_is_strict_and_zero_is_off(self):
+        for exponent in range(1, 64):
+            self.assertFalse(model.line_left_out(exponent, 1 << exponent))
+            self.assertTrue(model.line_left_out(exponent, (1 << exponent) + 1))
+        for line_sum in (0, 1, 2, 1 << 23):
+            self.assertFalse(model.line_left_out(0, line_sum))
+
+    def test_line_left_out_still_counts_in_the_sums(self):
+        # At INT_SHIFT = 8 every line of the bright_target scene adds cross-spectrum terms, and only line 3 is
+        # above 2^16.
+        case = next(case for case in gen_cases.build_cases() if case.name == "bright_target")
+        config = replace(case.config, int_shift=8)
+        rule_off = model.run_iteration(1, config, case.block, config.rate_init)
+        rule_on = model.run_iteration(1, replace(config, bright_exp=16), case.block, config.rate_init)
+        self.assertEqual(rule_on.excluded, [3])
+        self.assertEqual(rule_off.excluded, [])
+        self.assertEqual((rule_on.s1, rule_on.s2), (rule_off.s1, rule_off.s2))
+        bank = [0] * 128
+        for number, trace in enumerate(rule_off.lines):
+            self.assertTrue(any(trace.terms))
+            if number != 3:
+                bank, _ = model.accumulate(bank, trace.terms)
+        self.assertEqual(rule_on.bank, bank)
+        self.assertNotEqual(rule_on.bank, rule_off.bank)
+
+    def test_config_holds_the_exponent_range(self):
+        config = model.Config(lines=1, rate_init=0, rate_gain=0, drift_thresh=0, int_shift=0, max_iter=1)
+        self.assertEqual(config.bright_exp, 0)
+        config.bright_exp = 63
+        config.check()
+        config.bright_exp = 64
+        with self.assertRaises(AssertionError):
+            config.check()
 
 
 if __name__ == "__main__":
