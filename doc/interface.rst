@@ -237,10 +237,11 @@ Reserved bits read as zero and ignore writes.
      - maximum iterations less one (1 to 8 iterations)
    * -
      -
-     - 21 to 16
-     - reserved
+     - 21 to 16 ``BRIGHT_EXP``
+     - RW in ``are_eco``, reserved in ``are``
      - 0
-     - held for the bright-target exponent
+     - bright-target exponent e (``are_eco``): when e is not 0, a line whose LS is above 2^e is left out of the
+       cross-spectrum sum; ``are`` reads 0 and ignores writes
    * - 0x004
      - ``LINES``
      - 6 to 0

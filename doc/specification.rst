@@ -554,6 +554,56 @@ In the ECO revision ``CTRL`` bits 21 to 16 hold an exponent e. When e is not zer
 left out of the cross-spectrum sum (its accumulate writes are blocked), while it still counts in S1 and S2. The
 value 0 turns the rule off, so the reset value and software written for the base keep the base behaviour.
 
+Bright-target revision
+======================
+
+The revision ``are_eco`` is the base's routed database with the rule added by a script, and its RTL is the base's
+with a patch. Macros, pins, the grid and the clock tree are the base's, every base cell keeps its place, and at
+most 250 cells may be added or moved.
+
+The patch (``eco/rtl.patch``) adds the exponent register ``cfg_bright_exp`` to the register file, returns it in
+``CTRL`` bits 21 to 16, and takes it to the correlate unit, where the registered line test joins the accumulate
+enable:
+
+.. code-block:: verilog
+
+   assign line_bright = (bright_exp != 6'd0) & ({40'd0, line_sum} > (64'd1 << bright_exp));
+   assign acc_write = acc_write_request & acc_line_keep & ~line_excluded;
+
+``line_excluded`` takes ``line_bright`` at every clock. The exponent's decode and the compare take most of a
+cycle at ss_100C_1v60, and the accumulate enable's path to the banks has little left, so the test gets a register
+of its own, the seventh flip-flop of the change. LS is final long before the correlate of its line starts and holds
+until the next line's ``line_start``, which the sequencer raises only after the correlate has ended, and the
+exponent changes only while the core is idle. The register therefore always holds the current line's result
+while the line's accumulate writes run.
+
+The gates of the change are written once more as a netlist of their own (``eco/bright_gates.v``), in the form
+that suits a change on a routed block. A sum is above 2^e when it has a bit above bit e, or bit e and a bit
+below it, and an exponent of 24 or more is above every 24-bit sum. The three masks of e (above, at and below
+each bit) are static during a run, so the line sum passes only an AND and the OR trees behind it. The script
+(``flow/are_eco/eco.tcl``) then works on the base's final database:
+
+1. The fill goes.
+2. Six scan flip-flops with reset, ``u_regs/cfg_bright_exp[0..5]_reg``, join the clock leaf, reset and scan
+   enable of the other ``CTRL`` fields, and enter that register's scan chain ahead of ``cfg_max_iter[0]``.
+   ``u_corr/line_excluded_reg`` joins those of the line sum, ahead of ``line_sum[0]``.
+3. The gates, mapped by Yosys to the kit's cells, take the nets of their ports: the one-hot ``DECODE`` bit of the
+   access state (whose place the base's synthesis log gives), the captured request, ``busy``, LS, the read data
+   registers' next values for bits 21 to 16, and ``acc_write``, whose loads move to the gates' output.
+4. Each flip-flop starts at the middle of its clock leaf's sinks and each gate at the mean place of the cells
+   it connects to. They are legalized with every base cell locked, and the resizer then sizes the new cells and
+   buffers the new nets, with every base cell and net left alone.
+5. The nets whose pins changed lose their wires. A new net gets guides over its pins' box, and a base net keeps
+   its guides from the global route and gets a box from each new pin to its nearest base pin. The global router
+   is left out, since in the crowded logic it sent the new nets far round the overflow. The detailed router's
+   first three rounds route the nets, fill returns, and the final database, DEF, netlist and scan chain list
+   are written.
+
+A ``CTRL`` read is never an error, and a ``CTRL`` write is refused only while the core is busy, so the
+register file's decode for the exponent reduces to the ``DECODE`` state, the direction, a word offset of 0 and
+``busy``. The equivalence of the final netlist with the patched RTL's synthesis is the sign-off command's, as is
+the check that the base is unchanged where it must be.
+
 Size
 ====
 

@@ -40,7 +40,41 @@ Bench runs
    * - ``map_read``
      - APB reads of every map word during the peak unit's write burst
 
-Run 12 is kept for the bright-target revision. The eleven runs take about 15 s together.
+The eleven runs take about 15 s together.
+
+Bright-target revision
+======================
+
+The bench of ``are_eco`` is the base bench with ``eco/tb.patch``, built on the RTL with ``eco/rtl.patch``. Word 7
+of each case's ``config.hex`` carries the exponent e, written with every ``CTRL`` write that starts a run. The
+``registers`` run also walks a one through ``CTRL`` bits 21 to 16, expects a refused write of them while busy,
+and clears e = 63 with ``rst_n``. A twelfth run checks the rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of ``bright_rule``
+     - Case and exponent
+     - Expected
+   * - 1
+     - ``bright_target``, e = 0
+     - the base result (DR-5)
+   * - 2
+     - ``bright_limit``, e = 15, INT_SHIFT 12
+     - line 3 left out (LS about 48,800, just above 2^15); no peak, since the other lines add no term there
+   * - 3
+     - ``bright_target``, e = 16 and e = 63
+     - the base result, every line kept
+   * - 4
+     - ``bright_rule``, e = 16, INT_SHIFT 8
+     - line 3 (LS 518,027) left out in each iteration while every other line adds terms; same drifts, 89 of the
+       96 map words differ
+
+Steps 2 and 3 pin the limit between 2^15 and 2^16, and steps 3 and 4 catch a rule that blocks every line
+whenever e is not 0. A sum exactly at 2^e is not reached by any case, so the bench cannot tell ``>`` from ``>=``
+there; the model's own test covers it, and the equivalence of the final netlist with the patched RTL is proved
+by the sign-off command. On the base RTL the twelfth run fails, as does the ``registers`` run of the patched
+bench, on the exponent's read-back.
 
 Coverage and mutants
 ====================

@@ -1,6 +1,7 @@
 # are: fill, final checks and the final database, DEF and netlist
 source flow/are/settings.tcl
 source flow/lib/flow.tcl
+source flow/lib/finish.tcl
 
 set ::clock_tree_built 1
 flow_open repair
@@ -13,25 +14,7 @@ filler_placement $fill_masters
 global_connect
 
 # Final checks
-set failures {}
-if {[catch {check_placement} message]} {
-    lappend failures "placement: $message"
-}
-foreach net [list $supply_net $ground_net] {
-    if {![check_power_grid -net $net]} {
-        lappend failures "$net is not in one piece"
-    }
-}
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && \
-            [$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-if {$unrouted} {
-    lappend failures "$unrouted nets without wires"
-}
+set failures [flow_final_failures]
 if {[llength $failures]} {
     write_db $build_dir/final-failed.odb
     flow_fail "finish: [join $failures {, }]"

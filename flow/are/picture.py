@@ -10,6 +10,7 @@ width = int(globals().get("width", "700"))
 colors = {
     "macro": 0xa0a0a0, "cell": 0x606060, "transform": 0x2060d0, "correlate": 0x20a040, "control": 0xd07020,
     "overflow1": 0xf0e000, "overflow2": 0xf0a000, "overflow3": 0xe05000, "overflow4": 0xc00000,
+    "eco": 0xe00000,
 }
 
 layout = pya.Layout()
@@ -42,7 +43,11 @@ for kind in colors:
     props.frame_color = colors[kind]
     props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
-view.zoom_box(die.enlarged(10, 10))
-height = int(width * (die.height() + 20) / (die.width() + 20))
+# An optional window (-rd window=x0,y0,x1,y1 in um) shows a part of the die
+area = die.enlarged(10, 10)
+if "window" in globals():
+    area = pya.DBox(*[float(value) for value in window.split(",")])
+view.zoom_box(area)
+height = int(width * area.height() / area.width())
 view.save_image(out, width, height)
 print(f"picture: {out}, {width} x {height}")
