@@ -54,7 +54,8 @@ design, and the status column says where each stands at the commit that last cha
      - high
      - Exponent 0 turns the rule off; a line is left out when its sum is above 2^e.
      - bench of the bright-target revision, with e = 0 and with e excluding the bright line
-     - open
+     - closed: the twelfth run of the ``are_eco`` bench gives the base result at e = 0 and the model's with
+       e = 15 and 16 (runs/eco_01)
    * - DR-6
      - Lines of an unused replay are accepted, and a framing error has no recovery.
      - medium

@@ -74,7 +74,7 @@ $(ARE_ECO_HANDOFF)/views.done: $(ARE_ECO_HANDOFF)/views.inputs $(ARE_ECO_DIR)/fi
 	@touch $@
 
 # Picture of the change: the new cells in red among the base's, in the window that holds them
-ECO_WINDOW ?= 1100,450,1500,1050
+ECO_WINDOW ?= 1080,740,1480,1140
 eco-picture: $(ARE_ECO_DIR)/final.odb
 	klayout -zz -r flow/are/picture.py -rd boxes=$(ARE_ECO_DIR)/eco_boxes.txt -rd window=$(ECO_WINDOW) \
 	    -rd out=$(ARE_ECO_DIR)/eco.png

@@ -178,3 +178,39 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 1,563 after the tree, 3,363 after repair
      - 59,357 router violations, 10,073 in the GDS
      - the same as c21b230; insertion 5.212 ns, skew 2.543 ns at ss
+   * - eco_01, attempt 1
+     - d3cfbd9's script before its timing fixes
+     - ECO on the final database of route_05, sign-off command
+     - -11.95 at sign-off, on the line test
+     - -
+     - -0.024 at ff_n40C_1v95
+     - -
+     - 61,929 router violations
+     - 123 cells added
+   * - eco_01, attempt 2
+     - the same with the masks of e, the new nets repaired and the flip-flops at their leaf
+     - ECO, sign-off timing
+     - -15.62 at sign-off, from the exponent
+     - -
+     - -0.016 at ff_n40C_1v95
+     - -
+     - 64,962 router violations
+     - 164 cells added
+   * - eco_01, attempt 3
+     - the same with the script's own guides in place of the global route
+     - ECO, sign-off timing
+     - -4.41 at sign-off, base path; -1.86 on the exponent's path
+     - -
+     - -0.016 at ff_n40C_1v95
+     - -
+     - 66,037 router violations
+     - 164 cells added
+   * - eco_01, attempt 4
+     - d3cfbd9
+     - ECO with the registered line test, whole sign-off run with ``--record``
+     - -4.398 at sign-off, base path
+     - -64.96
+     - -0.016 at ff_n40C_1v95
+     - -
+     - 65,554 router violations, 10,984 in the GDS
+     - 169 cells added, none moved

@@ -29,6 +29,11 @@ Each figure names the run and the commit that made it. The block is not signed o
 | Slew, capacitance | the kit's and the SDC's limits | 6,820 pins over the slew limit and 79 over capacitance at ss (miss) | `make signoff` of a705891, runs/route_05 |
 | Static IR drop per rail | 3% | 0.37% VDD, 0.29% VSS (estimate: SRAMs at 5 mW each), 123.7 mW | `make signoff` of a705891, runs/route_05 |
 | DRC, LVS | clean | 10,073 DRC violations, 463 shorts (miss) | `make signoff` of a705891, runs/route_05 |
+| ECO `are_eco`: cells added or moved | at most 250 | 169 added, none moved | `make signoff` of d3cfbd9, runs/eco_01 |
+| ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen, equiv, rtl) | `make signoff` of d3cfbd9, runs/eco_01 |
+| ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.8% branches, 29 of 30 and 20 of 20 mutants | `make signoff` of d3cfbd9, runs/eco_01 |
+| ECO `are_eco`: setup, hold | as the base | -4.398 ns (80 endpoints) and -0.016 ns, on the base's paths; the change's own paths met (+3.02 ns, +4.25 ns) (miss) | `make signoff` of d3cfbd9, runs/eco_01 |
+| ECO `are_eco`: routing, DRC, LVS, antennas | clean | 18,214 routing violations, 10,984 DRC violations, 434 shorts, 111 antenna nets (miss) | `make signoff` of d3cfbd9, runs/eco_01 |
 
 What is not met stands in `signoff/pending`. The block is routed to a GDS, but not clean. With the global
 router's view of met5 over the SRAMs corrected, the overflow after the tree fell from 6,559 to 1,563, and the
@@ -54,7 +59,19 @@ hand-off views, whose SPEF of each corner now comes from the kit's extraction ru
 ended `SIGNOFF OPEN`, with 23 checks passed, the record among them, and every miss under a row of
 `signoff/pending`. `make signoff` passed: the own checks passed for the floorplan, the scan shift of all eight
 chains and the four-state simulation, each planted fault was caught, and the clock tree check misses under its
-pending row. The worst path of each mode and corner is in runs/route_05/paths_signoff.txt.
+pending row. The worst path of each mode and corner is in runs/route_05/paths_signoff.txt. The latest release
+run, `make signoff` of d3cfbd9, reproduced the base's figures, built the ECO revision and signed off both
+(runs/eco_01): `SIGNOFF OPEN` for `are` and `are_eco`, and exit status 0.
+
+The bright-target revision `are_eco` is a script on the base's final database (runs/eco_01). The RTL patch
+(`eco/rtl.patch`) adds the 6-bit exponent in `CTRL` bits 21 to 16 and a registered line test on the
+cross-spectrum accumulate enable, and `eco/tb.patch` adds its bench run. The script adds the exponent's six
+flip-flops, the test's register and their gates, 169 cells in all, in free sites beside what they connect to,
+on existing clock leaves and scan chains, with every base cell in its place. The sign-off command proves the
+final netlist equal to the patched RTL and finds the base frozen. The change's own paths meet timing at
+ss_100C_1v60. The revision inherits the base's misses, so it is not signed off either. The global router was
+left out of the change, since in the crowded logic it routed the new nets far round the overflow and the
+line test missed setup by 15.6 ns; the script gives each changed net guides of its own.
 
 The RTL is frozen at commit 3f45547. From there on, a change to `rtl/` needs a reason from a report, a review
 or a failing test, recorded in `runs/` or in the review table (`doc/design_review.rst`).
@@ -70,6 +87,7 @@ or a failing test, recorded in `runs/` or in the review table (`doc/design_revie
 | `tests/` | generated bench cases, hand-written bad inputs of the project's checks, unit benches |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with a shared library |
+| `eco/` | the bright-target revision's RTL and bench patches and its gates |
 | `scripts/` | the project's own checks and report helpers |
 | `signoff/` | sign-off configuration, the limits of the specification, the IR feed points, open items |
 | `runs/` | records of the runs that decided something |
@@ -84,13 +102,15 @@ installed; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): model, RTL bench, coverage and mutants under `signoff`, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the landing checks (the test command): model, RTL bench, coverage and mutants under `signoff` for both revisions, the flow through global placement with its checks, `signoff --early` on the placed database, and on the ECO revision's synthesized netlist |
 | `make model-check` | model against float, table and cases against their generators |
 | `make unit` | unit benches of every RTL unit |
 | `make bench-all` | the eleven top-level bench runs |
 | `make place` | synthesis, floorplan, grid, scan replacement, placement and scan stitching |
 | `make gds` | the flow on to the clock tree, global and detailed routing, antenna repair on the route, fill, final database and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SDC by mode, SPEF and Liberty by corner |
-| `make signoff` | every stage from a clean checkout to GDS and the views, then the sign-off command and the project's own checks with their planted faults; it fails on a miss that `signoff/pending` does not list |
+| `make eco` | the bright-target revision on the base's final database: patched RTL and its synthesis, the change's gates, the ECO script |
+| `make eco-views`, `make eco-picture` | the revision's GDS and hand-off views, and a picture of its new cells |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS and the views, then the sign-off command and the project's own checks (with their planted faults for the base); it fails on a miss that `signoff/pending` does not list |
 
 `build/` holds every result and is rebuilt from the committed files. `make signoff` takes hours and runs outside CI.
