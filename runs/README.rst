@@ -214,3 +214,12 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - -
      - 65,554 router violations, 10,984 in the GDS
      - 169 cells added, none moved
+   * - route_06
+     - d3cfbd9 with channels open to 35% for global placement, a trial
+     - global route after the tree, stopped at its overflow limit
+     - -0.02 after the tree, placement wires
+     - -
+     - -
+     - 12,750 after the tree
+     - -
+     - 33% of the channels' area in cells after the tree

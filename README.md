@@ -40,6 +40,8 @@ router's view of met5 over the SRAMs corrected, the overflow after the tree fell
 detailed router leaves 62,172 markers after its fourth round, mostly met1 and met2 in the middle band and the
 spine, whose cells cover about 77% of their area after repair (runs/route_03). This is the third floorplan
 attempt that misses a clean route, and the density of the logic areas at 46% starting utilization limits it.
+Letting the placer fill the channels to 35% brought the logic areas to about 66% before repair, but the global
+route after the tree then overflowed by 12,750 over the macros (runs/route_06), so the channels stay free.
 
 The repair stage works on the routed database (runs/route_05). It puts a diode beside each gate that a routed
 wire breaks the antenna rule for, with every other cell locked, and runs the detailed router's four rounds
