@@ -5,14 +5,18 @@ ARE_HANDOFF ?= build/handoff
 ARE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ARE_MODES := func shift
 ARE_SOURCES := signoff/are.sources.toml
-export ARE_HANDOFF
+# Rounds of the detailed router in the route stage and in the post-route repair stage
+ROUTE_ROUNDS ?= 4
+FIX_ROUTE_ROUNDS ?= 2
+export ARE_HANDOFF ROUTE_ROUNDS FIX_ROUTE_ROUNDS
 
-.PHONY: cts grt route repair final gds views report congestion-picture supply-sources check-supply-sources are-back-force
+.PHONY: cts grt route repair fix final gds views report congestion-picture supply-sources check-supply-sources are-back-force
 
 cts: $(ARE_BUILD_DIR)/cts.odb
 grt: $(ARE_BUILD_DIR)/grt.odb
 route: $(ARE_BUILD_DIR)/route.odb
 repair: $(ARE_BUILD_DIR)/repair.odb
+fix: $(ARE_BUILD_DIR)/fix.odb
 final: $(ARE_BUILD_DIR)/final.odb
 gds: $(ARE_BUILD_DIR)/final.gds
 views: $(ARE_HANDOFF)/README.txt
@@ -30,7 +34,8 @@ $(eval $(call back_stamp,$(ARE_BUILD_DIR)/cts.inputs,flow/are/cts.tcl $(ARE_LIBR
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/grt.inputs,flow/are/grt.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/cts.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/route.inputs,flow/are/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/grt.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/repair.inputs,flow/are/repair.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/route.odb))
-$(eval $(call back_stamp,$(ARE_BUILD_DIR)/final.inputs,flow/are/finish.tcl flow/lib/finish.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/repair.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/fix.inputs,flow/are/fix.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/repair.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/final.inputs,flow/are/finish.tcl flow/lib/finish.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/fix.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/gds.inputs,flow/are/gds.py $(ARE_BUILD_DIR)/final.def))
 $(eval $(call back_stamp,$(ARE_HANDOFF)/views.inputs,flow/are/views.tcl flow/lib/corner.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/final.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/handoff_timing.inputs,flow/are/handoff_timing.tcl flow/lib/corner.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/final.odb))
@@ -57,6 +62,11 @@ $(ARE_BUILD_DIR)/repair.odb: $(ARE_BUILD_DIR)/repair.inputs
 	@mkdir -p $(ARE_LOGS)
 	$(OPENROAD) flow/are/repair.tcl > $(ARE_LOGS)/repair.log 2>&1 || (tail -20 $(ARE_LOGS)/repair.log; exit 1)
 	@grep -h "^repair:" $(ARE_LOGS)/repair.log
+
+$(ARE_BUILD_DIR)/fix.odb: $(ARE_BUILD_DIR)/fix.inputs
+	@mkdir -p $(ARE_LOGS)
+	$(OPENROAD) flow/are/fix.tcl > $(ARE_LOGS)/fix.log 2>&1 || (tail -20 $(ARE_LOGS)/fix.log; exit 1)
+	@grep -h "^fix:\|^worst slack\|^tns" $(ARE_LOGS)/fix.log
 
 $(ARE_BUILD_DIR)/final.odb $(ARE_BUILD_DIR)/final.def $(ARE_BUILD_DIR)/final.v &: $(ARE_BUILD_DIR)/final.inputs
 	@mkdir -p $(ARE_LOGS)

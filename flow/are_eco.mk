@@ -116,7 +116,7 @@ $(ARE_ECO_HANDOFF)/README.txt: flow/are/handoff_index.tcl $(ARE_ECO_HANDOFF)/vie
 	HANDOFF_MODES="$(ARE_MODES)" HANDOFF_CORNERS="$(ARE_CORNERS)" tclsh flow/are/handoff_index.tcl $(ARE_ECO_HANDOFF) are_eco
 
 # Picture of the change: the new cells in red among the base's, in the window that holds them
-ECO_WINDOW ?= 1080,740,1480,1140
+ECO_WINDOW ?= eco
 eco-picture: $(ARE_ECO_DIR)/final.odb
 	klayout -zz -r flow/are/picture.py -rd boxes=$(ARE_ECO_DIR)/eco_boxes.txt -rd window=$(ECO_WINDOW) \
 	    -rd out=$(ARE_ECO_DIR)/eco.png

@@ -207,7 +207,7 @@ foreach {root legs_of_root} {south {south spine} west {west channel*}} {
 set leaf_fanout 24
 set branch_fanout 6
 set leaf_span 80.0
-set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 
 proc bisect {items fanout span} {
     set xs [lmap item $items {lindex $item 0}]

@@ -4,7 +4,7 @@ source flow/lib/flow.tcl
 source flow/lib/finish.tcl
 
 set ::clock_tree_built 1
-flow_open repair
+flow_open fix
 set block [ord::get_db_block]
 
 # Fill

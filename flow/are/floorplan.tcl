@@ -176,12 +176,15 @@ if {[llength $overfull]} {
 }
 
 # Channels kept for routing
-# Every channel is kept free of logic by a soft blockage, so that the logic fills the middle band and the
-# spine and the channels carry only the macros' pins, their buffers and the clock trunk. With the placer free
-# to fill 40 um channels, their logic's nets left them on too few tracks and the global route overflowed.
-proc soft_blockage {x0 y0 x1 y1} {
+# Every channel takes a soft blockage with a density limit, so that the global placer fills it only up to that
+# share with the cells that serve its faces, and the rest of its tracks carry the macros' pins, their buffers
+# and the clock trunk. With the channels closed the rows around them reached 79% after repair and the detailed
+# router left tens of thousands of met1 and met2 shorts there (runs/route_07); with the placer free to fill
+# 40 um channels, their logic's nets left them on too few tracks and the global route overflowed (runs/route_06).
+proc soft_blockage {x0 y0 x1 y1 density} {
     set blockage [odb::dbBlockage_create $::block [flow_dbu $x0] [flow_dbu $y0] [flow_dbu $x1] [flow_dbu $y1]]
     $blockage setSoft
+    $blockage setMaxDensity $density
 }
 
 set kept 0
@@ -190,19 +193,19 @@ set reach [expr {$floorplan_edge_channel + $floorplan_halo + $floorplan_row_patt
 foreach name [array names macro_box] {
     lassign $macro_box($name) x0 y0 x1 y1
     if {$y0 - $core_y0 < $reach} {
-        soft_blockage $x0 $core_y0 $x1 [expr {$y0 - $floorplan_halo}]
+        soft_blockage $x0 $core_y0 $x1 [expr {$y0 - $floorplan_halo}] $floorplan_edge_density
         incr kept
     }
     if {$core_y1 - $y1 < $reach} {
-        soft_blockage $x0 [expr {$y1 + $floorplan_halo}] $x1 $core_y1
+        soft_blockage $x0 [expr {$y1 + $floorplan_halo}] $x1 $core_y1 $floorplan_edge_density
         incr kept
     }
     if {$x0 - $core_x0 < $reach} {
-        soft_blockage $core_x0 $y0 [expr {$x0 - $floorplan_halo}] $y1
+        soft_blockage $core_x0 $y0 [expr {$x0 - $floorplan_halo}] $y1 $floorplan_edge_density
         incr kept
     }
     if {$core_x1 - $x1 < $reach} {
-        soft_blockage [expr {$x1 + $floorplan_halo}] $y0 $core_x1 $y1
+        soft_blockage [expr {$x1 + $floorplan_halo}] $y0 $core_x1 $y1 $floorplan_edge_density
         incr kept
     }
 }
@@ -216,16 +219,16 @@ foreach first [array names macro_box] {
         set overlap_x0 [expr {max($ax0, $bx0)}]
         set overlap_x1 [expr {min($ax1, $bx1)}]
         if {$bx0 > $ax1 && $bx0 - $ax1 <= $floorplan_channel_limit && $overlap_y1 > $overlap_y0} {
-            soft_blockage [expr {$ax1 + $floorplan_halo}] $overlap_y0 [expr {$bx0 - $floorplan_halo}] $overlap_y1
+            soft_blockage [expr {$ax1 + $floorplan_halo}] $overlap_y0 [expr {$bx0 - $floorplan_halo}] $overlap_y1 $floorplan_channel_density
             incr kept
         }
         if {$by0 > $ay1 && $by0 - $ay1 <= $floorplan_channel_limit && $overlap_x1 > $overlap_x0} {
-            soft_blockage $overlap_x0 [expr {$ay1 + $floorplan_halo}] $overlap_x1 [expr {$by0 - $floorplan_halo}]
+            soft_blockage $overlap_x0 [expr {$ay1 + $floorplan_halo}] $overlap_x1 [expr {$by0 - $floorplan_halo}] $floorplan_channel_density
             incr kept
         }
     }
 }
-puts "floorplan: $kept channel strips kept for routing"
+puts "floorplan: $kept channel strips kept for routing, edges to $floorplan_edge_density% and the rest to $floorplan_channel_density% of logic"
 
 # Spare sites
 # A soft blockage keeps the global placer off the sites beside the west edge of each cross-spectrum bank, next

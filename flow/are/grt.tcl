@@ -64,28 +64,21 @@ proc overflow_of {report} {
     return $total
 }
 
-# Clock nets above the leaves
-# The trunk, the legs and the tap nets take twice the minimum spacing, so that their wires keep their tracks
-# and their coupling low. The leaf nets reach the flip-flops' met1 pins in the dense logic and keep the default.
+# Trunk and tap nets
+# The root, leg and tap nets take twice the minimum spacing, so that the long wires of the trunk keep their
+# tracks and their coupling low. The nets below the taps (branch levels, balance pads and leaves) keep the
+# default: with every clock net above the leaves spaced (about 660 nets), the global router could not clear the
+# overflow and went on dropping the rule from a few nets per round of 50 rip-up iterations, for over an hour
+# without an end (runs/route_08).
 create_ndr -name clock_spacing -spacing *2 -width *1
 set clock_ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
-            set leaf 1
-            break
-        }
-    }
-    if {!$leaf} {
+    if {[$net getSigType] eq "CLOCK" && [regexp {^clk_(root|leg)_[a-z0-9]+_net$|^clk_tap_[a-z0-9]+_[0-9]+_net$} [$net getName]]} {
         assign_ndr -ndr clock_spacing -net [$net getName]
         incr clock_ndr_nets
     }
 }
-puts "grt: $clock_ndr_nets clock nets with twice the spacing"
+puts "grt: $clock_ndr_nets trunk and tap nets with twice the spacing"
 
 set congestion_report $build_dir/congestion.rpt
 set picture_boxes $build_dir/congestion_boxes.txt

@@ -43,9 +43,17 @@ for kind in colors:
     props.frame_color = colors[kind]
     props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
-# An optional window (-rd window=x0,y0,x1,y1 in um) shows a part of the die
+# An optional window (-rd window=x0,y0,x1,y1 in um) shows a part of the die; -rd window=eco shows the box
+# round the ECO's new cells with a margin of margin um (100 unless given).
 area = die.enlarged(10, 10)
-if "window" in globals():
+if "window" in globals() and window == "eco":
+    eco_box = pya.DBox()
+    for shape in top.shapes(indexes["eco"]).each():
+        eco_box += shape.dbox
+    if eco_box.empty():
+        raise RuntimeError(f"picture: {boxes} holds no eco boxes")
+    area = eco_box.enlarged(float(globals().get("margin", "100")), float(globals().get("margin", "100")))
+elif "window" in globals():
     area = pya.DBox(*[float(value) for value in window.split(",")])
 view.zoom_box(area)
 height = int(width * area.height() / area.width())

@@ -13,11 +13,12 @@ foreach {layer adjustment} $route_layer_adjustment {
 set_placement_padding -masters $kit_tie_master -left 1 -right 1
 
 # Detailed route
-# With the global route nearly free of overflow the router's later rounds work on few markers and take little
-# time, so it may go on to its eleventh round. On the first floorplan's dense logic a round took about 15
-# minutes at 60,000 to 90,000 markers, and the stage stopped after the fourth.
+# The router's rounds stop at ROUTE_ROUNDS (flow/are_back.mk), or earlier once it is clean. On the dense logic of
+# runs/route_07 a round took 10 to 27 minutes at 12 threads and the markers fell by a fifth to a third a round,
+# so the stage stops after the fourth and leaves the rest to the repair stages' rounds.
+set route_rounds [expr {[info exists ::env(ROUTE_ROUNDS)] ? $::env(ROUTE_ROUNDS) : 4}]
 set drc_report $build_dir/route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
 global_connect
 puts "route: [check_antennas] antenna violations"
 

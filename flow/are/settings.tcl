@@ -39,6 +39,9 @@ set floorplan_min_strip 14.0
 set floorplan_region_density 0.60
 set floorplan_spine_share {100.0 70.0}
 set floorplan_channel_limit 75.0
+# Logic share that the global placer may give each channel strip between macros, and each edge strip, in percent
+set floorplan_channel_density 0
+set floorplan_edge_density 0
 set floorplan_spare_macros {*u_xs0?u_ram* *u_xs1?u_ram*}
 set floorplan_spare_box {40.0 30.0}
 set floorplan_face_depth 120.0
