@@ -4,10 +4,10 @@ Mirabilite-ARE azimuth rate estimator
 
 The azimuth rate estimator (ARE) measures the azimuth chirp rate of the onboard SAR quicklook processor from the
 data itself. The processor replays one block of range-compressed data per iteration, one azimuth line of 256
-complex samples for each range bin. For every line we dechirp with the current rate estimate, focus two
-128-sample subaperture looks, and correlate the intensities of the two looks in the frequency domain. After the
-last line of the block we invert the summed cross-spectrum, locate the sub-sample shift between the looks (the
-drift) and correct the rate. The run repeats this until the drift is under its threshold, the image contrast
+complex samples for each range bin. For every line the block dechirps with the current rate estimate, focuses two
+128-sample subaperture looks, and correlates the intensities of the two looks in the frequency domain. After the
+last line of the block it inverts the summed cross-spectrum, locates the sub-sample shift between the looks (the
+drift) and corrects the rate. The run repeats this until the drift is under its threshold, the image contrast
 stops rising, or the iteration limit is reached. The result leaves on a result port with an interrupt, and the
 housekeeping controller sets up and reads the block over APB.
 
@@ -202,7 +202,7 @@ After the correlate of the last line, the peak unit works on the current cross-s
         -
 
    Iteration 1 is always the best so far, and a later iteration becomes the best when its contrast is above the
-   best one. The best-contrast iteration can differ from the reported one on the first two rows. We report the
+   best one. The best-contrast iteration can differ from the reported one on the first two rows. The block reports the
    iteration that met the drift rule, because a drift measured under the threshold is the stronger evidence
    that the rate is right, and the contrast of a uniform or saturated scene can fall slightly as focus improves.
 
@@ -455,7 +455,7 @@ their write corners (R0 and MX) lie on the west edge channel.
      - the side pins (addresses and selects)
 
 Each macro's top edge lies 0.8 um above a multiple of the kit's 6.9 um row pattern, so a channel can come out up
-to one pattern wider than its setting. We compared three arrangements at global route after the tree (runs/
+to one pattern wider than its setting. Three arrangements were compared at global route after the tree (runs/
 route_07): the first arrangement's slots, the same slots with banks 1 and 3 and the cross-spectrum banks turned
 and 45 um row channels, and this one. This one overflowed on 6 edges, the others on 571 and 742.
 
@@ -463,8 +463,14 @@ Face registers and the channels
 -------------------------------
 
 A soft blockage keeps each channel free of the global placer's logic, because logic that spills into a channel
-sends its nets over the macros on met5 (runs/route_06). The channels hold the registers that serve their faces
-instead. Ahead of global placement, every flip-flop that drives an SRAM input (write data, address and enable
+sends its nets over the macros on met5 (runs/route_06). Each blockage carries a density limit, the share of its
+sites that the global placer may fill: ``floorplan_channel_density`` for the strips between macros and
+``floorplan_edge_density`` for the strips along the core's edges. Both stand at 0. Limits of 40 to 70% for the
+channels and 30 to 50% for the edges took the rows outside the channels from 64.7% to between 58.6% and 55.0%
+after placement, but the global route after the tree then overflowed over the whole west half, where the logic in
+the west channels and the west edge strip reaches the transform engine across the west macros: 18,570 to 23,779
+edges after ten rip-up rounds, and 25,864 and 29,465 after fifty (runs/route_08). The channels hold the registers
+that serve their faces instead. Ahead of global placement, every flip-flop that drives an SRAM input (write data, address and enable
 registers, through at most one inverter) or captures an SRAM output (the read capture flops) is placed on the
 nearest free sites outside its pin's face and held there while the placer runs. Their fan-in and fan-out then
 gather at the channel's mouth, and each face's wires stay within the channel. There are 647 such registers. The
@@ -550,7 +556,7 @@ The grid is sized for the 3% limit at the slow corner, 48 mV of 1.60 V on each r
 123.7 mW, or 77.3 mA on each rail at 1.60 V: 66.1 mW in the SRAMs (their Liberty power plus the 5 mW that the
 specification adds for each), 49.5 mW in the middle band and the spine and 8.1 mW in the channels, most of it the
 clock trunk. Because only met5 crosses the SRAMs, every met5 strap there costs the east-west wires of the west
-macros, so we make the met5 straps few and wide, and the met4 straps sparse enough that the logic keeps most of
+macros, so the met5 straps are few and wide, and the met4 straps sparse enough that the logic keeps most of
 its met2 and met3 tracks under them. The budget is split between the layers as below. Sheet resistances, via
 resistances and current limits are those of the kit's technology LEF.
 
@@ -678,8 +684,10 @@ the trunk, one for the south edge channel and the spine, and one for the west ed
 between the rows, so that the clock never runs back towards the root. Each leg of the trunk starts with a
 ``clkbuf_16`` and carries a ``clkbuf_8`` tap every 100 um. Every register and every one of the sixteen SRAM clock
 pins hangs on its nearest tap, so the SRAMs are clocked with the registers around them and not by a macro tree of
-their own. Below each tap, a leaf tree splits its pins by recursive bisection until a buffer drives at most 24 pins
-within 80 um. The peak unit's clock gate is copied once for each group of about 120 nearby registers, and every
+their own. Below each tap, a leaf tree of ``clkbuf_8`` splits its pins by recursive bisection until a buffer
+drives at most 24 pins within 80 um. ``clkbuf_16`` leaves, as first built, took about 8,000 um2 more of the
+crowded logic rows for no gain in skew (runs/route_08). The root, leg and tap nets are routed at twice the minimum
+spacing on met3 to met5; the nets below the taps keep the default rule. The peak unit's clock gate is copied once for each group of about 120 nearby registers, and every
 copy starts a short tree of its own.
 
 The longest planned clock path is about 2.9 mm of wire. Branches that arrive early get ``clkbuf_2`` pads ahead of

@@ -86,7 +86,7 @@ Over all runs, line coverage is 99.1% (1,531 of 1,545 lines) and branch coverage
 select (739 of 748 before).
 
 The command draws 30 mutants over all modules, of which the bench must catch 26, and 20 in control logic, of
-which it must catch 14. ``make signoff-function`` runs its default draw. We also run the draw of seed 2:
+which it must catch 14. ``make signoff-function`` runs its default draw. The draw of seed 2 is run as well:
 
 .. code-block:: sh
 
