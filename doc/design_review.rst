@@ -8,7 +8,7 @@ why there is none), and the test or run that covers it. A row stays open until i
 design, and the status column says where each stands at the commit that last changed this table. Rows DR-15
 to DR-21 come from reading the runs of the first full pass (runs/route_03 to route_06 and eco_01), and rows
 DR-22 to DR-31 from a reading of the new floorplan section against the rest of the specification, before its
-arrangements were routed.
+arrangements were routed. DR-32 comes from the overflow of the global route in runs/route_08.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,9 @@ arrangements were routed.
      - The registers on every SRAM pin are placed in the channel beside their face ahead of global placement, so
        that their fan-in and fan-out gather at the channel and the face's wires stay in it.
      - cell density of the regions and channels after placement, and the global route after the tree
-     - open: 647 registers placed; the channels stay free of other logic (runs/route_07)
+     - open: 647 registers placed (runs/route_07). Channel density limits of 40 to 70% lowered the logic rows
+       to 55-59% after placement, but the global route then overflowed by 18,570 to 23,779 over the west
+       macros; the channels stay free of other logic (runs/route_08)
    * - DR-18
      - The specification gives each channel's width and what it carries, but no counts, so nothing shows that a
        channel can carry its faces' wires.
@@ -177,7 +179,9 @@ arrangements were routed.
      - Clock nets above the leaves take twice the minimum spacing on met3 to met5. Detailed routing starts only on
        a global route without overflow, with setup within about 0.5 ns after the tree's repair.
      - the clock-tree check on the final layout at every corner
-     - open: clock nets spaced; the final layout not yet measured
+     - open: the spacing rule on every clock net above the leaves, or on the 97 trunk and tap nets, kept the
+       global router dropping it round after round without end; it is set after the global routes, on the
+       trunk and tap nets, for the detailed router (runs/route_08)
    * - DR-20
      - LVS finds 404 and 405 places where wires touch the two SRAM masters' inner met1 and met2 at their edges.
      - medium
@@ -255,7 +259,8 @@ arrangements were routed.
      - The floorplan check reports each region's density; the placeable share is recorded with the run.
      - runs/route_07
      - open: the rows outside the soft-blocked channels hold the cells at 66.9% after placement, 77.0% after the
-       tree and 79.0% after the global route stage's repair (runs/route_07)
+       tree and 79.0% after the global route stage's repair (runs/route_07); 64.7% and 71.7% with ``clkbuf_8``
+       leaves (runs/route_08)
    * - DR-30
      - The bright-target change's free sites were west of each cross-spectrum bank, outside the core once the
        banks stand in the west column, and they are soft.
@@ -264,6 +269,17 @@ arrangements were routed.
        the base locked, so the patch is not where they must go.
      - the ECO run on the new base
      - open: the change not yet built on the new base
+   * - DR-32
+     - Each write data and address register of the two cross-spectrum banks serves both, and stands at bank 0's
+       face, so its net runs 1.3 mm up the west column to bank 1's faces, where only the west edge channel and
+       the column gap carry vertical wires. In a global route that ended at 1,242 overflow, most of it lay on
+       such nets, in straight lines over the west macros.
+     - high
+     - Open: one register for each bank at its own face (a change of the RTL or of the netlist that the
+       equivalence check must accept), or the two banks' write faces turned towards each other.
+     - global route after the tree, overflow on these nets, and setup on them
+     - open: found in runs/route_08, where the route without the clock spacing rule took these nets round
+       (19 overflow left); not yet changed
    * - DR-31
      - The IR drop was sized at 1.60 V and shown at 1.80 V as the sign-off corner, and the currents were computed
        at the slow corner though they are largest at the fast one.
