@@ -5,10 +5,12 @@ ARE_HANDOFF ?= build/handoff
 ARE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ARE_MODES := func shift
 ARE_SOURCES := signoff/are.sources.toml
-# Rounds of the detailed router in the route stage and in the post-route repair stage
+# The detailed router's last round (rounds count from 0) in the route stage, the antenna repair stage and the
+# post-route repair stage
 ROUTE_ROUNDS ?= 4
-FIX_ROUTE_ROUNDS ?= 2
-export ARE_HANDOFF ROUTE_ROUNDS FIX_ROUTE_ROUNDS
+REPAIR_ROUTE_ROUNDS ?= 1
+FIX_ROUTE_ROUNDS ?= 0
+export ARE_HANDOFF ROUTE_ROUNDS REPAIR_ROUTE_ROUNDS FIX_ROUTE_ROUNDS
 
 .PHONY: cts grt route repair fix final gds views report congestion-picture supply-sources check-supply-sources are-back-force
 

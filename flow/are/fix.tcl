@@ -7,7 +7,7 @@ source flow/are/settings.tcl
 source flow/lib/flow.tcl
 source flow/lib/route.tcl
 
-set fix_route_rounds [expr {[info exists ::env(FIX_ROUTE_ROUNDS)] ? $::env(FIX_ROUTE_ROUNDS) : 2}]
+set fix_route_rounds [expr {[info exists ::env(FIX_ROUTE_ROUNDS)] ? $::env(FIX_ROUTE_ROUNDS) : 0}]
 set ::clock_tree_built 1
 flow_open repair
 set block [ord::get_db_block]

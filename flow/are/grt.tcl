@@ -64,21 +64,6 @@ proc overflow_of {report} {
     return $total
 }
 
-# Trunk and tap nets
-# The root, leg and tap nets take twice the minimum spacing, so that the long wires of the trunk keep their
-# tracks and their coupling low. The nets below the taps (branch levels, balance pads and leaves) keep the
-# default: with every clock net above the leaves spaced (about 660 nets), the global router could not clear the
-# overflow and went on dropping the rule from a few nets per round of 50 rip-up iterations, for over an hour
-# without an end (runs/route_08).
-create_ndr -name clock_spacing -spacing *2 -width *1
-set clock_ndr_nets 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && [regexp {^clk_(root|leg)_[a-z0-9]+_net$|^clk_tap_[a-z0-9]+_[0-9]+_net$} [$net getName]]} {
-        assign_ndr -ndr clock_spacing -net [$net getName]
-        incr clock_ndr_nets
-    }
-}
-puts "grt: $clock_ndr_nets trunk and tap nets with twice the spacing"
 
 set congestion_report $build_dir/congestion.rpt
 set picture_boxes $build_dir/congestion_boxes.txt
@@ -114,6 +99,22 @@ global_route -congestion_iterations 50 -congestion_report_file $congestion_repor
 puts "grt: global route overflow [overflow_of $congestion_report] after repair"
 estimate_parasitics -global_routing
 flow_report_slack grt "global route repaired"
+
+# Trunk and tap nets
+# The root, leg and tap nets take twice the minimum spacing in the detailed route, so that the long wires of the
+# trunk keep their coupling low. The rule is set after the global routes: with it on the global router's nets,
+# about 660 nets above the leaves or only these 97, the router could not clear the overflow and went on dropping
+# the rule from a few nets per round of 50 rip-up iterations, for over an hour without an end (runs/route_08).
+# The nets below the taps (branch levels, balance pads and leaves) keep the default.
+create_ndr -name clock_spacing -spacing *2 -width *1
+set clock_ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [regexp {^clk_(root|leg)_[a-z0-9]+_net$|^clk_tap_[a-z0-9]+_[0-9]+_net$} [$net getName]]} {
+        assign_ndr -ndr clock_spacing -net [$net getName]
+        incr clock_ndr_nets
+    }
+}
+puts "grt: $clock_ndr_nets trunk and tap nets with twice the spacing"
 flow_sram_masters_as BLOCK
 flow_save grt
 

@@ -29,11 +29,12 @@ foreach inst $locked {
 puts "repair: $diodes diodes"
 
 # Route of what the diodes changed
-# Started on a routed database, the router's first round routes again the nets that the diodes changed,
-# and the next two work round the markers near them. Only the fourth works round the markers that the route
-# stage left, and it is the last, since such a round takes about half an hour here (runs/route_05).
+# Started on a routed database, the router's round 0 routes again the nets that the diodes changed, and the
+# next rounds work round the markers near them and those that the route stage left. A round takes 10 to 15
+# minutes here at 14 threads (runs/route_08), so the stage stops after REPAIR_ROUTE_ROUNDS (flow/are_back.mk).
+set repair_route_rounds [expr {[info exists ::env(REPAIR_ROUTE_ROUNDS)] ? $::env(REPAIR_ROUTE_ROUNDS) : 1}]
 set drc_report $build_dir/repair_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $repair_route_rounds -verbose 1
 global_connect
 puts "repair: [check_antennas -report_file $build_dir/repair_antennas.rpt] antenna violations after the repair"
 flow_save repair
