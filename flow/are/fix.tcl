@@ -37,8 +37,9 @@ proc extract_corners {label} {
     report_worst_slack -max
     report_worst_slack -min
     report_tns -max
-    puts "fix: $label, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance\
-        and [sta::max_fanout_violation_count] fanout violations"
+    # The fanout count is left out: sta::max_fanout_violation_count crashed on this database (signal 11).
+    puts "fix: $label, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance\
+        violations"
 }
 extract_corners "before repair"
 
@@ -48,20 +49,32 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The trunk and tap nets' spacing rule is taken off for the incremental global route and set again after it,
+# since with it the global router drops it from net after net in rounds without end, as in the global route
+# stage (runs/route_08).
+set ndr_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ndr_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
 flow_sram_masters_as CORE
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
-# Legalization moves only the new and resized cells: every other placed cell is locked while it runs.
+# Legalization moves only the new and resized cells and the tie cells: every other placed cell is locked while
+# it runs. The tie cells stay free, since their padding must hold beside the new cells (DPL-0033 otherwise).
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne $kit_tie_master} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -100,6 +113,10 @@ puts "fix: [llength $changed] cells added, resized or moved ($moved moved), [lle
 flow_sram_masters_as CORE
 global_route -end_incremental -congestion_report_file $build_dir/fix_congestion.rpt
 flow_sram_masters_as BLOCK
+foreach entry $ndr_nets {
+    [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
+}
+puts "fix: spacing rule set again on [llength $ndr_nets] nets"
 
 if {[llength $rerouted]} {
     detailed_route -output_drc $build_dir/fix_drc.rpt -droute_end_iter $fix_route_rounds -verbose 1
