@@ -142,7 +142,8 @@ arrangements were routed. DR-32 comes from the overflow of the global route in r
      - open: the working banks now stand beside the spine; the global route after the tree overflowed on 6 edges
        in the trial and 19 in the flow, where the first arrangement left 1,563, and 96 after the stage's repair
        (runs/route_07); the detailed route left 28,221 markers after round 4, where the first arrangement left
-       62,172 after round 3, and it is not yet clean
+       62,172 after round 3, and it is not yet clean; 27,694 after round 4 with ``clkbuf_8`` leaves and 236
+       overflow after the global route stage's repair (runs/route_08)
    * - DR-16
      - The power grid is the kit flow's default (1.6 um straps every 27.2 um on met4 and met5). The static IR drop
        is 0.37% against 3%, while the met5 straps take part of the only layer over the SRAMs and every met4 strap

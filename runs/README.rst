@@ -259,3 +259,21 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 19 after the tree, 96 after the repair
      - 28,221 router markers after round 4, stopped in round 5
      - 647 face registers
+   * - route_08, trials b, c, e
+     - b5a343b with channel and edge density limits of 40/40, 55/30, 70/50%, trials
+     - global route after the tree
+     - -0.54, -1.77, -2.25 after the tree, before its repair
+     - -
+     - -
+     - 18,570, 21,407, 23,779 after 10 rip-up rounds without the clock spacing rule
+     - -
+     - logic rows 58.6, 57.7, 55.0% after placement
+   * - route_08, flow on trial a
+     - a6cf0d8, 5 to 14 threads
+     - global route stage with repair, detailed route, antenna repair; post-route repair not finished
+     - -0.73 at global route after its repair; -2.68 extracted after the antenna repair (both corners' worst)
+     - -62.74 at global route; -46.52 extracted
+     - 0.00 extracted
+     - 19 after the tree, 236 after the repair
+     - 27,694 router markers after round 4, 36,147 after the antenna repair's round 1
+     - logic rows 73.4% after the global route stage

@@ -7,7 +7,7 @@ shorts in that logic. This run tries to lower that density by letting the global
 the channels, and takes the clock tree's leaves down from ``clkbuf_16`` to ``clkbuf_8``. It then runs the flow on
 the setting that the global route allows.
 
-Every trial ran the flow's stages through the tree from synthesis in a scratch checkout of this commit's flow, with
+Every trial ran the flow's stages through the tree from synthesis in a scratch checkout of b5a343b's flow, with
 5 threads, and differs only in the settings named.
 
 Logic in the channels
@@ -102,13 +102,14 @@ them round.
 The flow on trial a
 -------------------
 
-Trial a is the flow of this commit: channels closed, ``clkbuf_8`` leaves, the spacing rule on the trunk and tap
+Trial a is the flow of a6cf0d8, with the post-route repair stage of 992c880: channels closed, ``clkbuf_8`` leaves, the spacing rule on the trunk and tap
 nets set after the global routes. It ran in a scratch checkout from synthesis with 5 threads through the tree and
 8 in the global route stage, then 14 from the detailed route on.
 
 - Tree after its repair: 2.543 to 2.820 ns of insertion and 0.277 ns of skew at ss_100C_1v60 with placement
   wires; 473 hold buffers; setup +0.37 ns before and after the repair (both corners' worst).
-- Global route after the tree: 19 overflow by the congestion report (53 by the layer table's count); setup
+- Global route after the tree: 19 overflow by the congestion report (53 by the layer table's count,
+  ``congestion_a.png``); setup
   -4.80 ns on the dechirp's lane-0 cosine registers before the stage's repair, as in runs/route_07.
 - The stage's repair: 2,104 cells resized and 359 buffers for 2,232 slew and 48 capacitance faults, 48 resized
   and 2 buffers for setup, 27 hold buffers.
@@ -119,3 +120,57 @@ nets set after the global routes. It ran in a scratch checkout from synthesis wi
   blockages); by the same count runs/route_07 held them at 74.3%.
 
 The global route therefore did not reach zero overflow, and detailed routing started on 236 edges of overflow.
+
+Detailed route
+--------------
+
+The route stage ran rounds 0 to 4 with 14 threads (about 95 minutes), the antenna repair stage put 1,947 diodes
+and ran rounds 0 and 1 (about 17 minutes). Markers after each round, against runs/route_07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - repair 0
+     - repair 1
+   * - this run
+     - 66,246
+     - 55,270
+     - 52,620
+     - 34,165
+     - 27,694
+     - 50,103
+     - 36,147
+   * - runs/route_07
+     - 66,700
+     - 56,501
+     - 53,764
+     - 35,202
+     - 28,221
+     - -
+     - -
+
+The report of round 4 lists 6,348 met1 and 3,003 met2 shorts and 3,715 met1 and 1,731 met2 spacing markers among
+its first 16,000 entries, in the logic areas, as in runs/route_07: the density of those rows (73.4%) is still the
+cause. The route left 770 nets over an antenna rule, and 63 after the repair stage's diodes.
+
+The post-route repair stage
+---------------------------
+
+The new stage (``flow/are/fix.tcl``) read the antenna repair's database. With parasitics extracted at
+ss_100C_1v60 (maximum rules) and ff_n40C_1v95 (minimum rules), before its repair: setup -2.68 ns and TNS
+-46.52 ns, hold 0.00 ns (worst of both corners); 5,676 slew and 74 capacitance violations, on nets that the
+unfinished route shorts or detours. Its repair added, resized or moved 1,103 cells, whose 3,273 nets lose their
+wires and are routed again.
+
+The stage's first three runs stopped, and each stop was mended in the script: the fanout count of its report
+crashed the timer (signal 11) and was left out; the legalization failed the tie cells' padding (DPL-0033) with
+the tie cells locked, so they are left free; and the incremental global route went into the same rounds of
+dropping the trunk's spacing rule as the global route stage, so the rule is taken off for it and set again
+after it. The fourth run had not ended when this record was written, so the stage, the fill, the GDS, the views
+and the sign-off command have not run on this layout, and its only figures are those above.
