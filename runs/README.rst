@@ -270,7 +270,7 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - logic rows 58.6, 57.7, 55.0% after placement
    * - route_08, flow on trial a
      - a6cf0d8, 5 to 14 threads
-     - global route stage with repair, detailed route, antenna repair; post-route repair not finished
+     - global route stage with repair, detailed route, antenna repair; post-route repair stopped in its route
      - -0.73 at global route after its repair; -2.68 extracted after the antenna repair (both corners' worst)
      - -62.74 at global route; -46.52 extracted
      - 0.00 extracted

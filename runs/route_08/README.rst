@@ -172,5 +172,10 @@ The stage's first three runs stopped, and each stop was mended in the script: th
 crashed the timer (signal 11) and was left out; the legalization failed the tie cells' padding (DPL-0033) with
 the tie cells locked, so they are left free; and the incremental global route went into the same rounds of
 dropping the trunk's spacing rule as the global route stage, so the rule is taken off for it and set again
-after it. The fourth run had not ended when this record was written, so the stage, the fill, the GDS, the views
-and the sign-off command have not run on this layout, and its only figures are those above.
+after it. The fourth run got through the repair and the incremental global route. Its detailed route then
+reported 18 non-orthogonal wires of the routed database (DRT-1010, on nets such as ``u_corr/_03054_``), assigned
+tracks to 228,357 vertical and 147,338 horizontal wires, far more than the 3,273 nets that lost theirs, and stood
+at 20% of round 0 after 16 minutes, when it was stopped to land this record. So the stage has not yet finished
+once, the fill, the GDS, the views and the sign-off command have not run on this layout, and its only figures are
+those above. Whether the router works on every net of the design in that round, and why the routed database holds
+non-orthogonal wires, is open.

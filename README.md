@@ -52,12 +52,12 @@ take twice the spacing in the detailed route. Of three arrangements compared at 
 overflowed on 6 edges against 571 and 742 for the others. The specification's floorplan section gives the
 arrangement, the track budget and the grid's derivation, and the review table its findings (DR-15 to DR-32).
 
-Its logic rows hold the cells at about 73% after the global route stage, and the detailed router's markers,
-mostly met1 and met2 shorts there, fall to about 28,000 after round 4 and no further in the time of a session
-(runs/route_07, runs/route_08). Letting the placer fill the channels at 40 to 70% lowered the rows to 55-59%
+Its logic rows hold the cells at 73.4% after the global route stage (runs/route_08, cells with taps by their
+centres; runs/route_07 at 74.3% by the same count), and the detailed router's markers, mostly met1 and met2 shorts
+there, fall to about 28,000 after round 4 (runs/route_07, runs/route_08). Letting the placer fill the channels at 40 to 70% lowered the rows to 55-59%
 after placement but overflowed the global route by about 20,000 edges over the west macros (runs/route_08), so the
 channels stay closed. The flow's latest run (runs/route_08, a6cf0d8) reached the post-route repair stage, whose
-fourth attempt had not ended when it was recorded, so the new floorplan has no final layout and no sign-off run
+fourth attempt was stopped in its detailed route, so the new floorplan has no final layout and no sign-off run
 yet. Since the flow changed, `make signoff` at this commit will also fail the command's record check until the new
 layout is signed off and recorded (`signoff run ... --record`).
 
