@@ -102,16 +102,16 @@ them round.
 The flow on trial a
 -------------------
 
-Trial a is the flow of a6cf0d8, with the post-route repair stage of 992c880: channels closed, ``clkbuf_8`` leaves, the spacing rule on the trunk and tap
-nets set after the global routes. It ran in a scratch checkout from synthesis with 5 threads through the tree and
+Trial a is the flow of a6cf0d8, with the post-route repair stage of 992c880: channels closed, ``clkbuf_8``
+leaves, the spacing rule on the trunk and tap nets set after the global routes. It ran in a scratch checkout from synthesis with 5 threads through the tree and
 8 in the global route stage, then 14 from the detailed route on.
 
 - Tree after its repair: 2.543 to 2.820 ns of insertion and 0.277 ns of skew at ss_100C_1v60 with placement
   wires; 473 hold buffers; setup +0.37 ns before and after the repair (both corners' worst).
 - Global route after the tree: 19 overflow by the congestion report (53 by the layer table's count,
-  ``congestion_a.png``); setup
-  -4.80 ns on the dechirp's lane-0 cosine registers before the stage's repair, as in runs/route_07.
-- The stage's repair: 2,104 cells resized and 359 buffers for 2,232 slew and 48 capacitance faults, 48 resized
+  ``congestion_a.png``); setup -4.80 ns on the dechirp's lane-0 cosine registers before the stage's repair, as
+  in runs/route_07.
+- The stage's repair: 2,130 cells resized and 424 buffers for 2,266 slew and 51 capacitance faults, 48 resized
   and 2 buffers for setup, 27 hold buffers.
 - Global route after the repair: 236 overflow (``congestion_a_repaired.png``), mostly at the north end of the
   spine under the APB pins (about 150 edges), and a few in the west row channels. Setup -0.73 ns on the transform
