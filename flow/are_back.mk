@@ -10,7 +10,12 @@ ARE_SOURCES := signoff/are.sources.toml
 ROUTE_ROUNDS ?= 4
 REPAIR_ROUTE_ROUNDS ?= 1
 FIX_ROUTE_ROUNDS ?= 0
-export ARE_HANDOFF ROUTE_ROUNDS REPAIR_ROUTE_ROUNDS FIX_ROUTE_ROUNDS
+# The post-route repair stage's detailed router starts again from round 0 over the whole design, which on an
+# unfinished route leaves far more markers than it read (runs/route_09), so the stage repairs only with
+# FIX_REPAIR = 1 and otherwise passes the database through with its extracted figures.
+FIX_REPAIR ?= 0
+ARE_FIX_SPEF := $(ARE_BUILD_DIR)/fix_ss_100C_1v60.spef $(ARE_BUILD_DIR)/fix_ff_n40C_1v95.spef
+export ARE_HANDOFF ROUTE_ROUNDS REPAIR_ROUTE_ROUNDS FIX_ROUTE_ROUNDS FIX_REPAIR
 
 .PHONY: cts grt route repair fix final gds views report congestion-picture supply-sources check-supply-sources are-back-force
 
@@ -36,13 +41,20 @@ $(eval $(call back_stamp,$(ARE_BUILD_DIR)/cts.inputs,flow/are/cts.tcl $(ARE_LIBR
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/grt.inputs,flow/are/grt.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/cts.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/route.inputs,flow/are/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/grt.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/repair.inputs,flow/are/repair.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/route.odb))
-$(eval $(call back_stamp,$(ARE_BUILD_DIR)/fix.inputs,flow/are/fix.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/repair.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/fix_extract.inputs,flow/are/fix_extract.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/repair.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/fix.inputs,flow/are/fix.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/repair.odb $(ARE_FIX_SPEF) $(ARE_BUILD_DIR)/fix.settings))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/final.inputs,flow/are/finish.tcl flow/lib/finish.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/fix.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/gds.inputs,flow/are/gds.py $(ARE_BUILD_DIR)/final.def))
 $(eval $(call back_stamp,$(ARE_HANDOFF)/views.inputs,flow/are/views.tcl flow/lib/corner.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/final.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/handoff_timing.inputs,flow/are/handoff_timing.tcl flow/lib/corner.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/final.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/handoff_ir.inputs,flow/are/handoff_ir.tcl flow/lib/corner.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_SOURCES) $(ARE_BUILD_DIR)/final.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/handoff_congestion.inputs,flow/are/handoff_congestion.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/grt.odb))
+
+# The post-route repair stage's settings, rewritten only when they change
+$(ARE_BUILD_DIR)/fix.settings: are-back-force
+	@mkdir -p $(dir $@)
+	@echo "FIX_REPAIR=$(FIX_REPAIR) FIX_ROUTE_ROUNDS=$(FIX_ROUTE_ROUNDS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Stages
 $(ARE_BUILD_DIR)/cts.odb: $(ARE_BUILD_DIR)/cts.inputs
@@ -64,6 +76,13 @@ $(ARE_BUILD_DIR)/repair.odb: $(ARE_BUILD_DIR)/repair.inputs
 	@mkdir -p $(ARE_LOGS)
 	$(OPENROAD) flow/are/repair.tcl > $(ARE_LOGS)/repair.log 2>&1 || (tail -20 $(ARE_LOGS)/repair.log; exit 1)
 	@grep -h "^repair:" $(ARE_LOGS)/repair.log
+
+# The post-route repair reads parasitics that a session of their own extracts, since the extractor reorders
+# the routed wires in its database (flow/are/fix_extract.tcl).
+$(ARE_FIX_SPEF) &: $(ARE_BUILD_DIR)/fix_extract.inputs
+	@mkdir -p $(ARE_LOGS)
+	$(OPENROAD) flow/are/fix_extract.tcl > $(ARE_LOGS)/fix_extract.log 2>&1 || (tail -20 $(ARE_LOGS)/fix_extract.log; exit 1)
+	@grep -h "^fix_extract:" $(ARE_LOGS)/fix_extract.log
 
 $(ARE_BUILD_DIR)/fix.odb: $(ARE_BUILD_DIR)/fix.inputs
 	@mkdir -p $(ARE_LOGS)
