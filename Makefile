@@ -61,7 +61,7 @@ early-eco: $(ARE_ECO_DIR)/synth.v
 	    --out build/signoff/are_eco.early
 
 # Landing checks
-ci: model-check signoff-function ci-flow signoff-function-eco early-eco
+ci: model-check unit signoff-function ci-flow signoff-function-eco early-eco
 
 # Sign-off
 # The own checks judge the final database and its extracted parasitics here, in place of the placed

@@ -83,14 +83,16 @@ Coverage and mutants
 
 Over all runs, line coverage is 99.1% (1,531 of 1,545 lines) and branch coverage 98.9% (740 of 748), against
 90% each, with no exclusion. The scan-mode releases added one branch, the scan side of the reset synchronizer's
-select (739 of 748 before).
+select (739 of 748 before). Both draws below measured these figures again.
 
 The command draws 30 mutants over all modules, of which the bench must catch 26, and 20 in control logic, of
-which it must catch 14. ``make signoff-function`` runs its default draw. The draw of seed 2 is run as well:
+which it must catch 14. ``make signoff-function`` runs its default draw, and the draw of seed 2 is run as well. The
+last two rows of the table come from these commands:
 
 .. code-block:: sh
 
-   signoff run signoff/are.toml --only lock,design,bench,coverage,mutants -j 4 --seed 2
+   signoff run signoff/are.toml --only lock,design,bench,coverage,mutants -j 3 --out build/mut/default
+   signoff run signoff/are.toml --only lock,design,bench,coverage,mutants -j 3 --seed 2 --out build/mut/seed2
 
 .. list-table::
    :header-rows: 1
@@ -103,21 +105,22 @@ which it must catch 14. ``make signoff-function`` runs its default draw. The dra
      - before the scan-mode checks
      - 29 of 30
      - 20 of 20
-   * - default
-     - with them
-     - 29 of 30
-     - 20 of 20
    * - seed 2
      - before the scan-mode checks
      - 27 of 30
      - 15 of 20
+   * - default
+     - with them (current)
+     - 29 of 30
+     - 20 of 20
    * - seed 2
-     - with them
+     - with them (current)
      - 27 of 30
      - 16 of 20
 
-The default draw of ``are_eco`` (``make signoff-function-eco``) catches 29 of 30 and 20 of 20 with the changed
-bench, as it did before. Draws with other seeds were not run to the end.
+With three cores on a shared machine, the default run took 3 min 33 s and the run of seed 2 6 min 42 s. The
+default draw of ``are_eco`` (``make signoff-function-eco``) catches 29 of 30 and 20 of 20 with the changed bench,
+as it did before. Draws with other seeds were not run to the end.
 
 Three of the caught mutants need checks of their own. The bypass of the core's ``are_reset_sync`` (default draw)
 lets the core take APB accesses two ``clk`` edges early. The release sweep of ``core_reset`` catches it at 10 of
@@ -128,45 +131,65 @@ of S1 stuck at 0 in the zero test of ``are_peak`` (seed 2) differs only when S1 
 ``single_bit_sum`` case of ``stop_rules`` reaches that sum in an iteration whose contrast rises, and the mutant
 reports a contrast stop there.
 
-The survivors below change no port value. With each of them, all eleven runs gave the same value at every port
-in every cycle as the unmutated RTL.
+The eight survivors below change no port value. The bench's eleven runs were run on the command's mutated netlist
+with each of them on and with none, in a scratch copy of the bench (not kept in the repository) that takes a
+checksum of every output port at every edge of both clocks. Every run gave the checksum of the run with no mutant. A bench check could see them only inside the design, and the
+command does not allow that. Its design check fails a bench that names anything inside ``dut`` or uses ``bind``
+(item ``bench/inside``), and it simulates each mutant on a flattened netlist that Yosys writes without the RTL's
+internal names. They therefore remain survivors of the two draws.
+
+Three of them show at the ports of their own unit. The unit benches of ``are_peak`` and ``are_corr``
+(``make unit-peak`` and ``make unit-corr``) fail on them when built on a copy of the RTL with the mutant applied.
+The command's draw does not run the unit benches, so these catches do not count in the table above.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
      - Mutant
-     - Why no test can catch it
+     - Why no port changes
+     - Unit bench check that fails
    * - default
      - ``are_corr.v`` line 134, ``read_step`` never reset
      - ``read_step`` acts only through ``f_rd_en`` and the step tags, which count only while ``tag_valid`` is
        set. Both reset, and each correlate loads ``read_step`` at its start.
+     - none (the unit's ports do not show it either)
    * - seed 2
      - ``are_seq.v`` line 166, ``busy`` stuck at 1 as the value it keeps when the run continues
-     - ``busy`` is 1 in every state but ``IDLE``.
+     - The mutant acts only in ``EVALUATE``, where ``busy`` is already 1. It is set as the run leaves ``IDLE``
+       and cleared only on the way back.
+     - none
    * - seed 2
      - ``are_xform.v`` line 405, bit 7 of the offset ``32 * select_b_3`` of lane 1's operand b, always 0,
        inverted
-     - The signed offset turns negative, and the part select is out of range. Verilator still reads the same
-       word, so no Verilator run can see it.
+     - The signed offset turns negative, so the part select is out of range and Verilog reads it as unknown.
+       Verilator 5.046 wraps the index and reads the same word, which a four-word example confirms, so no
+       Verilator run can see it.
+     - none
    * - seed 2
      - ``are_corr.v`` line 118, ``bank`` stuck at 1
      - The correlate and the peak unit then use bank 1 in every iteration. The best bank is never read, and the
        clear during each iteration's first line removes the older sum (DR-2).
+     - ``tests/unit/are_corr_tb.sv``, "write to bank 10 while bank 0 is current"
    * - seed 2
      - ``are_peak.v`` line 556, ``normalized_valid`` set instead of cleared at an abort
      - An abort comes only from a framing error, which can happen only while lines are taken, so the peak unit
        is idle. The mutant then writes working bank slot 0 while the block is idle, until the next run starts,
        and every line writes those words before anything reads them.
+     - ``tests/unit/are_peak_tb.sv``, "bank write or inverse_start after abort"
    * - seed 2
      - ``are_peak.v`` line 340, ``xs_current`` set at an abort
      - Nothing uses the bank pointer between the abort and the next run start, which clears it.
+     - ``tests/unit/are_peak_tb.sv``, "abort moved the bank pointer", after every abort, since the pointer
+       swaps only when an iteration becomes the best
    * - seed 2
      - ``are_xform.v`` line 229, the abort ignored by ``read_intensity``
      - ``read_active`` still falls, and ``read_intensity`` is read only during a pass and loaded at each start.
+     - none
    * - seed 2
      - ``are_peak.v`` line 430, bit 3 of ``read_last`` inverted in the first cycle of ``STATE_RESUME``
      - No read runs in that state, and its second cycle loads ``read_last`` with 16.
+     - none
 
 The command's proof decided none of them within its time limit. With seed 2 the draw is one mutant above the bar
 over all modules and two above it in control logic, so another seed can still fall below a bar.

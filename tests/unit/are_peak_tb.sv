@@ -568,6 +568,9 @@ module are_peak_tb;
             if (!eval_done || eval_continue || !res_valid || !result_valid) begin
                 fail("abort did not end the evaluation at once");
             end
+            if (xs_current !== expected_current) begin
+                fail("abort moved the bank pointer");
+            end
             check_result(5, best, evaluated);
             continues = 0;
             sum1 = $urandom;
@@ -846,12 +849,17 @@ module are_peak_tb;
 
     // Abort while no evaluation runs
     task automatic idle_abort();
+        logic pointer;
         @(negedge clk);
+        pointer = xs_current;
         abort = 1'b1;
         @(negedge clk);
         abort = 1'b0;
         if (!eval_done || eval_continue || !res_valid) begin
             fail("abort between evaluations gave no framing result");
+        end
+        if (xs_current !== pointer) begin
+            fail("abort moved the bank pointer");
         end
         check_result(5, best, evaluated);
         @(negedge clk);

@@ -95,7 +95,7 @@ installed; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): model, RTL bench, coverage and mutants under `signoff` for both revisions, the flow through global placement with its checks, `signoff --early` on the placed database, and on the ECO revision's synthesized netlist |
+| `make ci` | the landing checks (the test command): model, unit benches, RTL bench, coverage and mutants under `signoff` for both revisions, the flow through global placement with its checks, `signoff --early` on the placed database, and on the ECO revision's synthesized netlist |
 | `make model-check` | model against float, table and cases against their generators |
 | `make unit` | unit benches of every RTL unit |
 | `make bench-all` | the eleven top-level bench runs |
