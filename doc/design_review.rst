@@ -143,7 +143,8 @@ arrangements were routed. DR-32 comes from the overflow of the global route in r
        in the trial and 19 in the flow, where the first arrangement left 1,563, and 96 after the stage's repair
        (runs/route_07); the detailed route left 28,221 markers after round 4, where the first arrangement left
        62,172 after round 3, and it is not yet clean; 27,694 after round 4 with ``clkbuf_8`` leaves and 236
-       overflow after the global route stage's repair (runs/route_08)
+       overflow after the global route stage's repair (runs/route_08); on the final layout, 15,259 routing and
+       5,506 GDS violations by the command, where the first arrangement left 18,156 and 10,073 (runs/route_09)
    * - DR-16
      - The power grid is the kit flow's default (1.6 um straps every 27.2 um on met4 and met5). The static IR drop
        is 0.37% against 3%, while the met5 straps take part of the only layer over the SRAMs and every met4 strap
@@ -152,8 +153,8 @@ arrangements were routed. DR-32 comes from the overflow of the global route in r
      - Strap widths and pitches derived from the 3% budget with 5 mW per SRAM, separately for the logic, the
        channels and the macros (specification, Power grid).
      - static IR drop per rail, and the global router's resources by layer before and after
-     - open: 1.09% and 1.16% at 1.60 V on the first floorplan (specification, Power grid); the command's ir on
-       the new layout not yet run
+     - passed: 0.75% on VDD and 0.77% on VSS by the command's ir on the new layout, with the SRAMs at 5 mW each
+       (an estimate), against 3% (runs/route_09)
    * - DR-17
      - Soft blockages keep about a third of the area outside the macros nearly empty, so the logic areas reach
        77% after repair; letting the placer fill the channels sent their nets over the macros.
@@ -182,14 +183,17 @@ arrangements were routed. DR-32 comes from the overflow of the global route in r
      - the clock-tree check on the final layout at every corner
      - open: the spacing rule on every clock net above the leaves, or on the 97 trunk and tap nets, kept the
        global router dropping it round after round without end; it is set after the global routes, on the
-       trunk and tap nets, for the detailed router (runs/route_08)
+       trunk and tap nets, for the detailed router (runs/route_08). On the final layout the command's port
+       register skew is 0.543 ns at ss_100C_1v60 (1.63 ns on the first floorplan) and its clock latency 3.23 ns
+       (runs/route_09); detailed routing still starts on 236 edges of overflow
    * - DR-20
      - LVS finds 404 and 405 places where wires touch the two SRAM masters' inner met1 and met2 at their edges.
      - medium
      - Routing blockages over the strips along the macro edges that the masters' LEF obstructions leave open.
      - the command's lvs and drc
      - decided: the LEF obstructions cover every met1 and met2 shape, and the touches were wires routed through
-       the macros over the overflow (runs/route_07); lvs on the new route not yet run
+       the macros over the overflow (runs/route_07); on the new route the command's lvs finds no such touch,
+       and 459 shorts of the unfinished route remain (runs/route_09)
    * - DR-21
      - The butterfly's intensity stage needed about 10 ns before repair against its 8.5 ns budget (runs/place_01).
      - medium

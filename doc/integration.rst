@@ -8,18 +8,21 @@ change on the routed base. Both have the same outline, pins, supply grid and clo
 name the cell ``are``, so a chip instantiates exactly one of them. The function, the ports and the registers are
 specified in the specification and the interface document.
 
-Neither revision is signed off. The route is not finished, so the GDS still has DRC violations and shorts, and
-setup at ss_100C_1v60 misses (see Status). The views are complete and match the final database. The figures
-below come from the current floorplan, and each one names the run that gave it, so that it can be replaced when
-the block is rebuilt.
+Neither revision is signed off. The base's detailed route is not finished, so its GDS still has DRC violations
+and shorts, and setup at ss_100C_1v60 misses (see Status). The base's figures below come from the final layout of
+the current floorplan and its sign-off run (runs/route_09), and its hand-off views are written from that
+database. Where this document gives figures of ``are_eco``, they are those of runs/eco_01, which was built on the
+first floorplan. The revision's figures on the new base follow in runs/eco_02. Each figure names the run that
+gave it, so that it can be replaced when the block is rebuilt.
 
 Outline and pins
 ================
 
 The abstract LEF gives the block as 1,909.92 x 1,370.88 um, with its origin at the southwest corner, around a
-core of 1,900.7 x 1,360.0 um. It obstructs every layer from li1 to met5 over the whole outline, so no chip wiring
-may cross the block. The 204 signal pins lie on the edges, on met3 at the west and east and on met2 at the north
-and south.
+core of 1,900.72 x 1,360.0 um (runs/route_09). It obstructs the wells and every layer from li1 to met5 over the
+whole outline, so no chip wiring may cross the block. The 204 signal pins lie on the edges, on met3 at the west
+and east and on met2 at the north and south. A met3 pin is 0.8 x 0.3 um and a met2 pin 0.14 x 0.485 um, except
+``clk`` at 0.28 x 1.0 um. The table gives the hand-off LEF of the runs/route_09 layout.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +38,11 @@ and south.
    * - east
      - met3
      - ``res_valid``, ``res_data[63:32]``
-     - y = 451.9 to 495.4 um
+     - y = 451.9 to 495.4 um, 1.36 um apart
    * - east
      - met3
      - ``res_data[31:0]``, ``irq``
-     - y = 869.4 to 912.9 um
+     - y = 869.4 to 912.9 um, 1.36 um apart
    * - north
      - met2
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:2]``, ``pwdata[31:0]``,
@@ -56,30 +59,41 @@ and south.
    * - south
      - met2
      - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x = 1,019.1 to 1,035.7 um
+     - x = 1,019.1 to 1,035.7 um, 0.92 um apart
 
 The stream pins face the azimuth buffer on the west edge, level with the input buffer. The result port uses
-the two channels on either side of the middle macro row, and the APB, reset and scan pins sit at the ends of the
-spine. Within each group the pin placer chose the order, so no bus is in bit order, and the LEF gives the place of
-every bit. ``paddr[1:0]`` are not read inside, since APB addresses are word aligned, and the placer put them apart
-from the other APB pins.
+the two channels on either side of the middle macro row, and the APB, reset and scan pins sit at the north and
+south ends of the spine. Within each group the pin placer chose the order, so the buses are not in bit order
+(only ``res_data[63:33]`` came out in descending order), and the LEF gives the place of every bit.
+``paddr[1:0]`` are not read inside, since APB addresses are word aligned, and the placer put them at the east end
+of the spine, apart from the other APB pins.
 
 Supplies
 ========
 
 The supply pins are the ends of the grid's met5 horizontal straps. Each rail has eight straps, 5.2 um wide, in
 pairs with the other rail's: two pairs over each macro row and one in each channel between the rows. VDD lies at
-y = 136.47, 335.23, 457.48, 584.50, 792.76, 922.40, 1,047.28 and 1,246.03 um, and each VSS strap 12 um below its
-VDD partner. Every strap runs across the whole block, and the chip's grid joins at its ends on the west and east
-edges, 16 points per rail. Inside, met4 vertical straps and met1 rails complete the grid, and every SRAM is
-strapped from met5. The specification derives the widths and pitches from the 3% budget (Floorplan, Power grid).
+y = 136.48, 335.23, 457.48, 584.50, 792.77, 922.40, 1,047.28 and 1,246.03 um (strap centres), and each VSS strap
+12 um below its VDD partner. Every strap runs across the whole block, and the chip's grid joins at its ends on the
+west and east edges, 16 points per rail (hand-off LEF of runs/route_09). Inside, met4 vertical straps and met1
+rails complete the grid, and every SRAM is strapped from met5. The specification derives the widths and pitches
+from the 3% budget (Floorplan, Power grid).
 
 The static IR drop is computed with ideal supplies at those 16 points of each rail, with 5 mW for each SRAM on
-top of its Liberty power. This grid has not yet been measured on a final layout. Designed on the first
-floorplan's placement, it gave 1.09% on VDD and 1.16% on VSS at 1.60 V against the specification's 3%
-(specification, Power grid), and the first floorplan's stock grid gave 0.37% and 0.29% at tt_025C_1v80 on its
-final layout (runs/route_05). These are estimates (see Estimates). The drop of the chip's grid up to the strap
-ends adds to the block's, so the two must share the chip's budget.
+top of its Liberty power, so every figure of it is an estimate (see Estimates). On the final layout two
+analyses give different figures, because they assume different activity. Both are at tt_025C_1v80 (1.80 V)
+against the specification's 3%.
+
+- The sign-off command's IR check uses the activity of the bench's workload run, 117.0 mW in all. It gives 0.75%
+  on VDD (13.5 mV) and 0.77% on VSS (13.8 mV), with the worst points in the south edge channel near x = 840 to
+  852 um (runs/route_09). Sign-off judges this figure.
+- The hand-off report ``ir.txt`` applies a toggle rate of 0.1 a cycle at every input, propagated by the timer
+  without a workload, which is several times the workload's activity and gives 531.0 mW. It gives 4.39% on VDD
+  (79.1 mV) and 4.72% on VSS (85.0 mV), over the limit (hand-off views of runs/route_09). It shows how the drop
+  grows under a busier use than the workload's, and is pessimistic for the block's own work.
+
+The drop at the slow corner, for which the specification sized the grid, has not been computed on this layout.
+The drop of the chip's grid up to the strap ends adds to the block's, so the two must share the chip's budget.
 
 Clocks
 ======
@@ -90,43 +104,55 @@ peak unit's clock gate and all sixteen SRAM clock pins hang from its taps, as th
 section Clock tree. ``pclk`` enters on the north edge among the APB pins. It has no trunk, and its 89 flip-flops
 sit below the APB pins.
 
-The insertion delay of ``clk`` is measured by ``make check-clock-tree`` on the final database, with the hand-off
-SPEF of each corner and the late derate of setup analysis. It counts the rising edge from the ``clk`` pin to every
-flip-flop and every SRAM clock pin. The figures below are those of the first floorplan's final layout, ``make
-signoff`` of a705891 (runs/route_05), and the ECO revision gave the same, since its clock tree is the base's
-(runs/eco_01). On the new floorplan the tree has 2.611 to 2.843 ns of insertion and 0.232 ns of skew at
-ss_100C_1v60 with wires estimated from the placement (runs/route_07), and its final layout is not yet measured.
+The specification limits the insertion delay to every clock pin, SRAM clock pins included, to 3.5 ns and the
+skew to 0.6 ns. ``make check-clock-tree`` measures both on the final database with the hand-off SPEF of each
+corner, counting the rising edge from the ``clk`` pin to every flip-flop and every SRAM clock pin, but it has not
+been run on the runs/route_09 layout. The figures below are the sign-off command's clock arrivals on that layout
+(runs/route_09). They cover the clock pins of the 4,824 flip-flops on ``clk`` and leave out the sixteen SRAM clock
+pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Earliest sink (ns)
-     - Latest sink, the insertion delay (ns)
+     - Earliest flip-flop (ns)
+     - Mean (ns)
+     - Latest flip-flop, the insertion delay (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 2.669
-     - 5.212
-     - 2.543
+     - 2.670
+     - 3.232
+     - 3.654
+     - 0.984
    * - tt_025C_1v80
-     - 1.481
-     - 2.810
-     - 1.329
+     - 1.477
+     - 1.787
+     - 2.019
+     - 0.542
    * - ff_n40C_1v95
-     - 0.977
-     - 1.772
-     - 0.795
+     - 0.974
+     - 1.157
+     - 1.313
+     - 0.338
    * - Limit of the specification
+     -
      -
      - 3.5
      - 0.6
 
-So the block does not yet match the azimuth compressor. At the slow corner its latest sinks, the read capture
-registers of working bank 2, are clocked through a clock net that the unfinished route detours, and the skew misses
-at every corner. With wires estimated from the placement, the tree met both limits, with 2.818 ns of insertion and
-0.272 ns of skew at ss_100C_1v60 (runs/route_02). The Liberty of each corner also carries the block's shortest and
-longest clock path as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, which chip-level
-timing uses for the block's latency.
+At the slow corner the flip-flops alone miss both limits, from ``u_dechirp/lanes[0].sample1[2]_reg`` (earliest)
+to ``u_peak/product[84]_reg`` (latest), so the block does not yet match the azimuth compressor. At the typical and
+fast corners the flip-flops meet both limits. The SRAM clock pins can only widen the spread, and their arrivals
+are not measured. With wires estimated from the placement, the tree had 2.543 to 2.820 ns of insertion and 0.277
+ns of skew at ss_100C_1v60 (runs/route_08). How much of the difference the unfinished route's detours cause has
+not been analysed.
+
+The Liberty of each corner also carries the block's shortest and longest clock path as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, which chip-level timing uses for the block's
+latency. For the rising edge they are 2.547 and 3.492 ns at ss_100C_1v60, 1.411 and 1.919 ns at tt_025C_1v80,
+and 0.930 and 1.241 ns at ff_n40C_1v95 (hand-off Liberty of runs/route_09). The command's figures in the table
+are about 5% higher at every corner, which matches the late derate of setup analysis, so the arcs appear to carry
+no derate. Chip-level timing should apply its own derate to them.
 
 Resets
 ======
@@ -204,9 +230,15 @@ kit and every output as loaded with 10 fF (25 fF on the APB outputs).
      - the same
 
 The scan ports and the shift budgets are 20% of the period of their clock. The hand-off SDC measures every budget
-from the clock at one register near the mean arrival of its clock (``u_seq/line_index[0]_reg`` for ``clk`` and
-``u_apb/prdata[10]_reg`` for ``pclk``), so the budgets start from the clock as it arrives inside the block, not at
-its pin.
+from the clock at one register near the mean arrival of its clock (``u_dechirp/lane_phase[0][29]_reg`` for ``clk``
+and ``u_apb/hold_wdata[22]_reg`` for ``pclk`` in the views of runs/route_09), so the budgets start from the clock
+as it arrives inside the block, not at its pin.
+
+On the runs/route_09 layout the ``clk`` registers on port paths lie within 0.543 ns of the mean arrival at
+ss_100C_1v60, 0.302 ns at tt_025C_1v80 and 0.179 ns at ff_n40C_1v95. The slow corner misses the sign-off command's
+0.5 ns on 9 of the 140 registers, the earliest being the input buffer's address registers
+(``u_inbuf/ram_p0_addr[2]_reg`` at 2.689 ns against the mean of 3.232 ns). The 81 ``pclk`` port registers lie
+within 0.030 ns at every corner.
 
 Test mode and scan chains
 =========================
@@ -240,17 +272,20 @@ crosses a clock domain.
      - 89
      - 89
 
-The base's lengths are those of runs/route_05, and the ECO revision's those of ``make signoff`` of d3cfbd9
-(runs/eco_01), whose seven new flip-flops all joined chain 2. The chains are stitched by location after global
-placement (``flow/are/scan_stitch.tcl``). Each clock's flip-flops are ordered along a space-filling curve over the
-core and cut into chains of equal length, each starting at the end nearest its ``scan_in`` pin.
+The base's lengths are those of the runs/route_09 layout, whose chains were stitched on the placement of
+runs/route_08. They are the same as on the first floorplan (runs/route_05). The ECO revision's lengths are those of
+``make signoff`` of d3cfbd9 (runs/eco_01), built on the first floorplan, whose seven new flip-flops all joined
+chain 2. The chains are stitched by location after global placement (``flow/are/scan_stitch.tcl``). Each clock's
+flip-flops are ordered along a space-filling curve over the core and cut into chains of equal length, each starting
+at the end nearest its ``scan_in`` pin.
 
 ``make place`` writes the chain list ``build/are/scan_chains.txt``, and ``make eco`` writes that of the ECO
 revision, ``build/are_eco/scan_chains.txt``. Each line gives the chain, its clock, its length and its flip-flops
-from ``scan_in`` to ``scan_out``. ``make check-scan`` simulates a shift through every chain of the final netlist,
-and it passed on both revisions in those runs. The SRAMs are outside the chains, and they have no built-in
-self-test. Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the constraints and has not been
-timed on its own, and no test patterns come with the block.
+from ``scan_in`` to ``scan_out``. ``make check-scan`` simulates a shift through every chain of the final netlist.
+It passed on both revisions of the first floorplan (runs/route_05, runs/eco_01), and it has not been run on the
+netlist of runs/route_09. The SRAMs are outside the chains, and they have no built-in self-test. Capture, with
+``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the constraints and has not been timed on its own, and no
+test patterns come with the block.
 
 Revisions
 =========
@@ -269,10 +304,10 @@ by ``make eco-views``. The bright-target revision document describes how the cha
      - the bright-target exponent, reset to 0, which turns the rule off
    * - Cells
      - the base
-     - the base and 169 more, none moved (runs/eco_01)
+     - the base and 169 more, none moved (runs/eco_01, first floorplan)
    * - Scan chain 2
-     - 689 flip-flops
-     - 696 flip-flops
+     - 689 flip-flops (runs/route_09)
+     - 696 flip-flops (runs/eco_01, first floorplan)
    * - LEF, SDC of each mode
      - the same files
      - the same files
@@ -281,24 +316,28 @@ by ``make eco-views``. The bright-target revision document describes how the cha
      - the same
    * - Liberty of each corner
      - its own
-     - arcs within 0.02 ns of the base's
+     - arcs within 0.02 ns of the base's (runs/eco_01, against the first floorplan's base)
    * - Netlist, SPEF, GDS, database
      - each revision's own
      - each revision's own
 
 With the exponent at 0 the ECO revision behaves exactly as the base, so software written for the base runs on
-either.
+either. The revision's figures on the new base follow in runs/eco_02.
 
 Estimates
 =========
 
 The SRAM macros have a typical Liberty view only (TT_1p8V_25C), and it is used at every corner. To cover that, the
-constraints derate the SRAMs' delays by 10% against 5% for the cells. The following figures therefore rest on that
-view and are estimates:
+constraints derate the SRAMs' delays by 10% against 5% for the cells. The power and the IR drop also count each
+SRAM at the specification's 5 mW on top of its Liberty power. The following figures rest on the one or the other
+and are estimates:
 
 - every slack at ss_100C_1v60 and ff_n40C_1v95 on a path that starts or ends at an SRAM pin,
-- the power, 123.7 mW, and the static IR drop of both rails, which count each SRAM at the specification's 5 mW,
-- the insertion delay and skew at the slow and fast corners, which use the SRAM clock pins' typical capacitance.
+- the power, 117.0 mW with the workload's activity (runs/route_09) and 531.0 mW with the toggle rate of the
+  hand-off IR report (hand-off views of runs/route_09),
+- the static IR drop of both rails in both analyses (see Supplies),
+- the clock arrivals, insertion delay and skew at the slow and fast corners, which use the SRAM clock pins'
+  typical capacitance.
 
 At tt_025C_1v80 the SRAM view matches the corner.
 
@@ -330,22 +369,58 @@ corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes ``func`` 
    * - ``are_MODE.sdc``
      - the constraints of each mode, with the clock tree propagated
    * - ``timing/MODE_CORNER.txt``, ``timing/MODE_CORNER_paths.txt``, ``timing/summary.txt``
-     - the setup and hold summary and the ten worst paths of each mode and corner, each from a session with that
-       corner alone loaded and its SPEF read, and a table of all six
+     - the setup and hold summary and the ten worst paths of each group in each mode and corner, each from a
+       session with that corner alone loaded and its SPEF read, and a table of all six
    * - ``ir.txt``, ``ir_VDD.png``, ``ir_VSS.png``
-     - the static IR drop of each rail at tt_025C_1v80, fed at the met5 strap ends, with a voltage map each
+     - the static IR drop of each rail at tt_025C_1v80, fed at the met5 strap ends, with a toggle rate of 0.1 at
+       the inputs in place of the workload's activity (see Supplies), and a voltage map of each rail
    * - ``congestion.txt``, ``congestion.png``
-     - the global route's capacity, usage and overflow by layer, with a usage map
+     - the capacity, demand, usage and overflow by layer of a global route of the global route stage's
+       database, run again in a session that saves nothing, with a usage map
+   * - ``views.inputs``, ``views.done``
+     - the content and time stamps of the views' inputs, which ``make`` keeps
    * - ``README.txt``
      - the index of the folder
 
 Status
 ======
 
-``make signoff`` ends ``SIGNOFF OPEN`` for both revisions (runs/route_05, runs/eco_01). Function, equivalence,
-crossings, constraints, the grid and the static IR drop pass. Routing, antennas, DRC, LVS, setup and hold,
-port-register skew, and slew and capacitance stay open for both. For the base these include 10,073 DRC
-violations and 463 shorts in the GDS and -4.40 ns of setup at ss_100C_1v60 in ``func`` (runs/route_05). Each open
-item stands with its figure in ``signoff/pending``. Those runs are of the first floorplan. The flow now builds
-the new floorplan, whose outline, pins and supply straps this document gives and which has not yet been through
-sign-off (runs/route_07).
+The sign-off command ends ``SIGNOFF OPEN`` on the base's final layout (runs/route_09). Of its checks, 22 pass,
+among them the bench, coverage and mutants, the gate-level bench, equivalence, crossings, constraints, placement,
+the macros, the grid, the power and the static IR drop. Routing, antennas, DRC, LVS, slack, clocks and the
+electrical checks are open, and each open class stands with its figure in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open check
+     - Figure on the base (runs/route_09)
+   * - routing
+     - 15,259 violations by the command's count (3,898 met1 and 2,148 met2 spacing among them). The detailed
+       route stops after the route stage's rounds 0 to 4 (27,694 router markers) and the antenna repair's rounds 0
+       and 1 (36,147), mostly met1 and met2 shorts in logic rows at 73%.
+   * - antenna
+     - 63 nets over an antenna rule after 1,947 diodes, 770 before
+   * - slack
+     - setup -2.687 ns at ss_100C_1v60 in ``func``, 188 endpoints, -47.72 ns in all, worst on the dechirp's lane-0
+       cosine path. Hold -0.006 ns at tt_025C_1v80 and -0.004 ns at ff_n40C_1v95 on one scan input
+       (``u_peak/wb_wr_data[4]_reg/SCD``), in both modes.
+   * - clocks
+     - port-register skew of ``clk`` 0.543 ns at ss_100C_1v60 against 0.5 ns, 9 of 140 registers
+   * - electrical
+     - 5,688 pins over the slew limit and 74 over the capacitance limit at ss_100C_1v60. 29 ports meet logic with
+       no buffer between (``in_valid``, ``irq`` and ``presetn`` among them).
+   * - drc
+     - 5,506 violations in the GDS, mostly met1 (3,152) and met2 (1,454) spacing
+   * - lvs
+     - 459 shorts of the unfinished route. No wire touches the SRAM masters' edges.
+
+The unbuffered ports aside, the open figures follow from the unfinished route, whose markers lie in the dense
+logic rows, and the post-route repair of slew, setup and hold is left out while the route is unfinished
+(runs/route_09). The project's own clock-tree check has not been run on this layout, and the flip-flops alone
+already miss its limits at ss_100C_1v60 (see Clocks). The hand-off timing, with the flow's own extraction, reads
+-2.680 ns over 191 endpoints at ss_100C_1v60 and no hold miss (hand-off views of runs/route_09). The command's
+figures above are the ones that sign-off judges.
+
+The ECO revision ended ``SIGNOFF OPEN`` on the first floorplan, with setup -4.398 ns at ss_100C_1v60, 10,984 DRC
+violations and 434 shorts (runs/eco_01). Its figures on the new base follow in runs/eco_02.

@@ -277,3 +277,22 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 19 after the tree, 236 after the repair
      - 27,694 router markers after round 4, 36,147 after the antenna repair's round 1
      - logic rows 73.4% after the global route stage
+   * - route_09
+     - stages of route_08 to the antenna repair; e79a452 from the post-route repair on, 12 threads
+     - final layout, GDS and the sign-off command (SIGNOFF OPEN); post-route repair stopped in its route and then
+       left out (``FIX_REPAIR = 0``)
+     - -2.687 (188 endpoints)
+     - -47.72
+     - -0.006 at tt_025C_1v80, one scan input
+     - 236 after the global route stage's repair
+     - 15,259 routing and 5,506 GDS violations by the command, 459 shorts
+     - 55,591 placed cells, 521,824 um2
+   * - eco_02
+     - d3cfbd9's ECO script on route_09's base, 6 threads
+     - ECO, GDS and the sign-off command (SIGNOFF OPEN)
+     - -2.755 (252 endpoints)
+     - -103.4
+     - -0.037 at ff_n40C_1v95
+     - -
+     - 17,563 routing and 7,093 GDS violations by the command, 421 shorts
+     - 194 cells added, none moved

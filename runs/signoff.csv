@@ -1,30 +1,30 @@
 name,figure,value
 are,bench_cycles_per_line,756
-are,cell_area_um2,533256
-are,core_area_um2,2.58518e+06
-are,die_area_um2,2.6186e+06
-are,excepted_endpoints,1964
+are,cell_area_um2,521824
+are,core_area_um2,2.58498e+06
+are,die_area_um2,2.61827e+06
+are,excepted_endpoints,1966
 are,exceptions,10
-are,hold_slack_ns,-0.015751
+are,hold_slack_ns,-0.005556
 are,max_delays_ns,12.5
 are,period_ns,12.5
-are,power_mw,123.681
-are,setup_slack_ns,-4.39762
+are,power_mw,117.006
+are,setup_slack_ns,-2.68717
 are,synth_cells,49392
-are,timed_endpoints,22322
-are,wire_length_um,3.06605e+06
+are,timed_endpoints,22331
+are,wire_length_um,2.93598e+06
 are_eco,bench_cycles_per_line,756
-are_eco,cell_area_um2,534692
-are_eco,core_area_um2,2.58518e+06
-are_eco,die_area_um2,2.6186e+06
-are_eco,eco_cells,169
-are_eco,excepted_endpoints,1978
+are_eco,cell_area_um2,523618
+are_eco,core_area_um2,2.58498e+06
+are_eco,die_area_um2,2.61827e+06
+are_eco,eco_cells,194
+are_eco,excepted_endpoints,1980
 are_eco,exceptions,10
-are_eco,hold_slack_ns,-0.015841
+are_eco,hold_slack_ns,-0.037159
 are_eco,max_delays_ns,12.5
 are_eco,period_ns,12.5
-are_eco,power_mw,123.736
-are_eco,setup_slack_ns,-4.398
+are_eco,power_mw,117.093
+are_eco,setup_slack_ns,-2.75521
 are_eco,synth_cells,49358
-are_eco,timed_endpoints,22364
-are_eco,wire_length_um,3.09119e+06
+are_eco,timed_endpoints,22373
+are_eco,wire_length_um,2.97656e+06

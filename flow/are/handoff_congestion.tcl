@@ -22,6 +22,16 @@ foreach net [$block getNets] {
 }
 
 # Global route with the settings of the flow's first one after the tree
+# The trunk and tap nets' spacing rule is taken off in this session, as in the global route stage, since with
+# it the global router drops the rule from net after net in rounds without end (runs/route_08, and this
+# report's session on the database of runs/route_09).
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
 flow_set_layers
 flow_sram_masters_as CORE
 utl::teeStringBegin
@@ -61,6 +71,9 @@ puts $channel "Global-route usage of are by layer, from a global route of $build
 puts $channel "(layer adjustments, clock layers, 50 congestion rounds), run for this report only and never saved."
 if {$unwired} {
     puts $channel "The database's detailed wires of $unwired nets and its fill were taken out in that session first."
+}
+if {$ndr_nets} {
+    puts $channel "The spacing rule of $ndr_nets trunk and tap nets was taken off in that session, as the flow's global routes do."
 }
 puts $channel "Resource and demand count routing tracks over the global-route cells, overflow the demand over them."
 puts $channel "The map congestion.png shows the usage of each cell. Over the SRAMs it reads full, since only met5 has"

@@ -7,42 +7,40 @@ spectrum, interpolates the drift between the looks and corrects the rate, for up
 flat block, `are`, on sky130hd at 80 MHz, with eight SRAM macros and registers on APB. The revision with the
 bright-target rule is `are_eco`.
 
-![layout](runs/route_08/congestion_a_repaired.png)
+![layout](runs/route_09/layout.png)
 
 ## Targets and results
 
-Each figure names the run and the commit that made it. The block is not signed off. The flow has a new
-floorplan (runs/route_07, runs/route_08), which has not yet been through sign-off, so most figures below are still
-those of the first floorplan's last sign-off runs, `make signoff` of a705891 and d3cfbd9. The picture shows the
-new floorplan's global route after the tree and its repair (runs/route_08): cells by unit, macros in grey,
-overflow in yellow.
+Each figure names the run and the commit that made it. The block is not signed off. The base revision's figures
+come from the new floorplan's first final layout and its sign-off run (runs/route_09: stages of a6cf0d8 to the
+antenna repair, e79a452 after it), which ended SIGNOFF OPEN, and the ECO revision's from the landed ECO script on that
+base (runs/eco_02), also SIGNOFF OPEN. The picture shows met1 to met5 of the base layout's GDS.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | at most 800 cycles a line | 756 | bench `workload` in `make signoff` of a705891, runs/route_05 |
-| Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 56,353 placed with 2,224 diodes | `make signoff` of a705891, runs/route_05 |
-| RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.8% branches, 29 of 30 and 20 of 20 mutants; with the draw's seed 2, 27 of 30 and 16 of 20 (bars 26 and 14) | `make signoff` of a705891, runs/route_05; `make ci` of 166f7bc, doc/verification.rst |
-| Gate-level bench, equivalence | pass | pass on the final netlist | `make signoff` of a705891, runs/route_05 |
-| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | first floorplan: -4.40 ns, 72 endpoints, extracted parasitics (miss); new floorplan: -0.73 ns at global route after the stage's repair, -2.68 ns with parasitics extracted from the unfinished detailed route after the antenna repair (worst of ss_100C_1v60 and ff_n40C_1v95, runs/route_08, a6cf0d8) | `make signoff` of a705891, runs/route_05; runs/route_08 |
-| Hold at every corner | >= 0 | -0.016 ns at ff_n40C_1v95 and -0.006 ns at tt_025C_1v80, one endpoint each (miss) | `make signoff` of a705891, runs/route_05 |
+| Throughput | at most 800 cycles a line | 756 | bench `workload` in the sign-off run of runs/route_09 |
+| Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 55,591 placed with 1,947 diodes | sign-off run of runs/route_09 |
+| RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants; with the draw's seed 2, 27 of 30 and 16 of 20 (bars 26 and 14) | sign-off run of runs/route_09; seed 2 by the commands of doc/verification.rst at 0219e73 |
+| Gate-level bench, equivalence | pass | pass on the final netlist | sign-off run of runs/route_09 |
+| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -2.687 ns, 188 endpoints, TNS -47.72 ns, with parasitics extracted from the unfinished route (miss); -0.73 ns at global route after the stage's repair (runs/route_08) | sign-off run of runs/route_09 |
+| Hold at every corner | >= 0 | -0.006 ns at tt_025C_1v80 and -0.004 ns at ff_n40C_1v95, one scan input (miss) | sign-off run of runs/route_09 |
 | Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 5.212 ns and 2.543 ns at ss with the hand-off SPEF of the final layout (miss); new floorplan: 2.820 ns and 0.277 ns with wires estimated from the placement (runs/route_08) | `make signoff` of a705891, runs/route_05; runs/route_08 |
-| Port register skew | 0.5 ns | 1.63 ns at ss (miss) | `make signoff` of a705891, runs/route_05 |
-| Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,231 um2) | floorplan check of 71c024d, runs/route_07 |
-| Routing on met1 to met5 | no overflow, clean | new floorplan: 19 global-route overflow after the tree and 236 after the stage's repair, 27,694 router markers after round 4 and 36,147 after the antenna repair's diodes and round 1 (runs/route_08, a6cf0d8); 19 and 96, and 28,221 after round 4 (runs/route_07, 4eec069); first floorplan: 1,563 global-route overflow after the tree; 62,172 router markers after the route stage's four rounds, 59,357 after the repair stage's; 18,156 violations by the command (miss) | `make signoff` of a705891, runs/route_05 |
-| Antennas | none | 107 nets after the repair stage's diodes, 762 before (miss); new floorplan: 63 after 1,947 diodes, 770 before, by the flow's own count (runs/route_08) | `make signoff` of a705891, runs/route_05; runs/route_08 |
-| Slew, capacitance | the kit's and the SDC's limits | 6,820 pins over the slew limit and 79 over capacitance at ss (miss) | `make signoff` of a705891, runs/route_05 |
-| Static IR drop per rail | 3% | 0.37% VDD, 0.29% VSS (estimate: SRAMs at 5 mW each), 123.7 mW | `make signoff` of a705891, runs/route_05 |
-| DRC, LVS | clean | 10,073 DRC violations, 463 shorts (miss) | `make signoff` of a705891, runs/route_05 |
-| ECO `are_eco`: cells added or moved | at most 250 | 169 added, none moved | `make signoff` of d3cfbd9, runs/eco_01 |
-| ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen, equiv, rtl) | `make signoff` of d3cfbd9, runs/eco_01 |
-| ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.8% branches, 29 of 30 and 20 of 20 mutants | `make signoff` of d3cfbd9, runs/eco_01 |
-| ECO `are_eco`: setup, hold | as the base | -4.398 ns (80 endpoints) and -0.016 ns, on the base's paths; the change's own paths met (+3.02 ns, +4.25 ns) (miss) | `make signoff` of d3cfbd9, runs/eco_01 |
-| ECO `are_eco`: routing, DRC, LVS, antennas | clean | 18,214 routing violations, 10,984 DRC violations, 434 shorts, 111 antenna nets (miss) | `make signoff` of d3cfbd9, runs/eco_01 |
+| Port register skew | 0.5 ns | 0.543 ns at ss, 9 of 140 port registers (miss) | sign-off run of runs/route_09 |
+| Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,271 um2) | floorplan check of 71c024d, runs/route_07 |
+| Routing on met1 to met5 | no overflow, clean | 236 global-route overflow after the global route stage's repair; 27,694 router markers after round 4, 36,147 after the antenna repair's round 1; 15,259 violations by the command (miss) | runs/route_08; sign-off run of runs/route_09 |
+| Antennas | none | 63 nets after 1,947 diodes, 770 before (miss) | sign-off run of runs/route_09 |
+| Slew, capacitance | the kit's and the SDC's limits | 5,688 pins over the slew limit and 74 over capacitance at ss (miss) | sign-off run of runs/route_09 |
+| Static IR drop per rail | 3% | 0.75% VDD, 0.77% VSS (estimate: SRAMs at 5 mW each), 117.0 mW | sign-off run of runs/route_09 |
+| DRC, LVS | clean | 5,506 DRC violations, 459 shorts; no wire touches the SRAM masters (miss) | sign-off run of runs/route_09 |
+| ECO `are_eco`: cells added or moved | at most 250 | 194 added, none moved | sign-off run of runs/eco_02 |
+| ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen, equiv, rtl) | sign-off run of runs/eco_02 |
+| ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants | sign-off run of runs/eco_02 |
+| ECO `are_eco`: setup, hold | as the base | -2.755 ns (252 endpoints) on the base's path, -0.037 ns hold at ff_n40C_1v95 on 3 scan inputs (miss) | sign-off run of runs/eco_02 |
+| ECO `are_eco`: routing, DRC, LVS, antennas, clocks | clean | 17,563 routing violations, 7,093 DRC violations, 421 shorts and 2 wires at an SRAM edge, 73 antenna nets; clock slew 240.7 ps on 14 of the change's flip-flops (miss) | sign-off run of runs/eco_02 |
 
-What is not met stands in `signoff/pending`, whose figures are those of the first floorplan's last sign-off runs.
-That floorplan put the working banks' write faces on the edge channels and kept the channels free, so its logic
-areas reached 77% after repair, its global route after the tree overflowed by 1,563, and its detailed route left
-59,357 markers (runs/route_05).
+What is not met stands in `signoff/pending` with its figure and cause. The first floorplan put the working banks'
+write faces on the edge channels and kept the channels free, so its logic areas reached 77% after repair, its
+global route after the tree overflowed by 1,563, and its detailed route left 59,357 markers (runs/route_05).
 
 The new floorplan (runs/route_07) puts all four working banks beside the spine, each turned so that its write
 corner faces the transform engine, and moves the cross-spectrum banks to the west column. Every register on an
@@ -53,13 +51,16 @@ overflowed on 6 edges against 571 and 742 for the others. The specification's fl
 arrangement, the track budget and the grid's derivation, and the review table its findings (DR-15 to DR-32).
 
 Its logic rows hold the cells at 73.4% after the global route stage (runs/route_08, cells with taps by their
-centres; runs/route_07 at 74.3% by the same count), and the detailed router's markers, mostly met1 and met2 shorts
-there, fall to about 28,000 after round 4 (runs/route_07, runs/route_08). Letting the placer fill the channels at 40 to 70% lowered the rows to 55-59%
-after placement but overflowed the global route by about 20,000 edges over the west macros (runs/route_08), so the
-channels stay closed. The flow's latest run (runs/route_08, a6cf0d8) reached the post-route repair stage, whose
-fourth attempt was stopped in its detailed route, so the new floorplan has no final layout and no sign-off run
-yet. Since the flow changed, `make signoff` at this commit will also fail the command's record check until the new
-layout is signed off and recorded (`signoff run ... --record`).
+centres; runs/route_07 at 74.3% by the same count), and the detailed router's markers, mostly met1 and met2
+shorts there, fall to about 28,000 after round 4 (runs/route_07, runs/route_08). Letting the placer fill the
+channels at 40 to 70% lowered the rows to 55-59% after placement but overflowed the global route by about 20,000
+edges over the west macros (runs/route_08), so the channels stay closed. On the new floorplan's final layout
+(runs/route_09) every class that the command leaves open is smaller than on the first floorplan (routing 15,259
+against 18,156 violations, DRC 5,506 against 10,073, setup -2.687 against -4.40 ns, port register skew 0.543
+against 1.63 ns), no wire touches the SRAM masters' edges any more, and the IR drop stays at 0.77%. The
+post-route repair stage is left out by default, since its router routes the whole design again from round 0 and
+on the unfinished route reached 128,292 markers within its first round (runs/route_09). The density of the logic
+rows remains the cause of the unfinished route.
 
 The hand-off views (`make views`, `make eco-views`) now also hold the final database, the timing of each mode and
 corner, the IR drop of each rail and the global route's usage by layer, with maps. The integration notes
@@ -100,7 +101,7 @@ installed; only its SIGNOFF PASS counts as signed off.
 | `make unit` | unit benches of every RTL unit |
 | `make bench-all` | the eleven top-level bench runs |
 | `make place` | synthesis, floorplan, grid, scan replacement, placement and scan stitching |
-| `make gds` | the flow on to the clock tree, global and detailed routing, antenna repair on the route, repair of slew, setup and hold on the routed database with extracted parasitics, fill, final database and GDS; `ROUTE_ROUNDS`, `REPAIR_ROUTE_ROUNDS` and `FIX_ROUTE_ROUNDS` give the detailed router's last round in each routing stage |
+| `make gds` | the flow on to the clock tree, global and detailed routing, antenna repair on the route, the post-route repair stage, fill, final database and GDS; `ROUTE_ROUNDS`, `REPAIR_ROUTE_ROUNDS` and `FIX_ROUTE_ROUNDS` give the detailed router's last round in each routing stage. The post-route repair of slew, setup and hold with extracted parasitics runs only with `FIX_REPAIR=1`, since its router routes the whole design again from round 0 (runs/route_09); by default the stage reports the extracted figures and passes the database through |
 | `make views` | hand-off views in `build/handoff`: final database, GDS, abstract LEF, netlist, SDC by mode, SPEF and Liberty by corner, timing summary and worst paths of each mode and corner, static IR drop of each rail with its maps, global-route usage by layer with its map, and an index (`README.txt`) |
 | `make track-budget` | wires of every SRAM face by port against the tracks of every channel, on the grid's database or the one that `BUDGET_DB` names (a placement, or a global route with its guides) |
 | `make eco` | the bright-target revision on the base's final database: patched RTL and its synthesis, the change's gates, the ECO script |
