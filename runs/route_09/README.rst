@@ -105,6 +105,9 @@ recorded its figures in runs/signoff.csv. Against the first floorplan's last sig
    * - slew / capacitance over the limit at ss_100C_1v60
      - 6,820 / 79 pins
      - 5,688 / 74 pins
+   * - ports that meet logic with no buffer between (the command's electrical check)
+     - not counted in the record
+     - 29, among them ``in_valid``, ``irq``, ``presetn`` and ``res_data`` bits; the flow inserts no port buffers
    * - port register skew of ``clk`` at ss_100C_1v60 (limit 0.5 ns)
      - 1.63 ns
      - 0.543 ns, 9 of 140 port registers
@@ -131,5 +134,18 @@ router round lists 6,690 met1 and 2,657 met2 shorts and 4,406 met1 and 2,441 met
 17,820 entries. The density of those rows (73.4% after the global route stage) remains
 the open cause, and every class that the command leaves open follows from the unfinished route, as the pending
 rows say.
+
+The project's own checks (``make signoff-own`` after ``make views``) on the final database: the floorplan, scan
+shift (eight chains, 689 to 690 and 89 flip-flops) and four-state checks pass. The clock tree check, with the
+hand-off SPEF of each corner and the SRAM clock pins counted, misses at ss_100C_1v60: 3.795 ns of insertion at
+``u_peak/res_data[29]_reg`` (limit 3.5 ns) and 0.992 ns of skew from the dechirp's lane-0 sample registers at
+2.803 ns (limit 0.6 ns). tt_025C_1v80 and ff_n40C_1v95 are within (2.084 and 1.349 ns of insertion, 0.533 and
+0.326 ns of skew). The first floorplan's final layout read 5.212 ns and 2.543 ns at ss_100C_1v60 (runs/route_05).
+
+The hand-off views were written from this layout. Their IR report, which drives every input at a toggle rate of
+0.1 without a workload (531.0 mW), reads 4.39% on VDD and 4.72% on VSS, against the command's 0.75% and 0.77%
+with the workload's activity. Their congestion session at first ran the global route with the trunk's spacing
+rule and dropped it net by net in rounds without end (GRT-0273), as the global route stage did in runs/route_08;
+the session now takes the rule off first.
 
 Not run here: the post-route repair on a clean route, and any further router rounds.

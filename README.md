@@ -24,7 +24,7 @@ base (runs/eco_02), also SIGNOFF OPEN. The picture shows met1 to met5 of the bas
 | Gate-level bench, equivalence | pass | pass on the final netlist | sign-off run of runs/route_09 |
 | Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -2.687 ns, 188 endpoints, TNS -47.72 ns, with parasitics extracted from the unfinished route (miss); -0.73 ns at global route after the stage's repair (runs/route_08) | sign-off run of runs/route_09 |
 | Hold at every corner | >= 0 | -0.006 ns at tt_025C_1v80 and -0.004 ns at ff_n40C_1v95, one scan input (miss) | sign-off run of runs/route_09 |
-| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 5.212 ns and 2.543 ns at ss with the hand-off SPEF of the final layout (miss); new floorplan: 2.820 ns and 0.277 ns with wires estimated from the placement (runs/route_08) | `make signoff` of a705891, runs/route_05; runs/route_08 |
+| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.795 ns and 0.992 ns at ss with the hand-off SPEF of the final layout (miss); 2.084 and 0.533 ns at tt, 1.349 and 0.326 ns at ff | `make signoff-own` on the final layout of runs/route_09 |
 | Port register skew | 0.5 ns | 0.543 ns at ss, 9 of 140 port registers (miss) | sign-off run of runs/route_09 |
 | Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,271 um2) | floorplan check of 71c024d, runs/route_07 |
 | Routing on met1 to met5 | no overflow, clean | 236 global-route overflow after the global route stage's repair; 27,694 router markers after round 4, 36,147 after the antenna repair's round 1; 15,259 violations by the command (miss) | runs/route_08; sign-off run of runs/route_09 |
