@@ -8,7 +8,8 @@ why there is none), and the test or run that covers it. A row stays open until i
 design, and the status column says where each stands at the commit that last changed this table. Rows DR-15
 to DR-21 come from reading the runs of the first full pass (runs/route_03 to route_06 and eco_01), and rows
 DR-22 to DR-31 from a reading of the new floorplan section against the rest of the specification, before its
-arrangements were routed. DR-32 comes from the overflow of the global route in runs/route_08.
+arrangements were routed. DR-32 comes from the overflow of the global route in runs/route_08, and DR-33 from the
+repair counts of runs/route_08 and runs/route_10.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +286,18 @@ arrangements were routed. DR-32 comes from the overflow of the global route in r
      - global route after the tree, overflow on these nets, and setup on them
      - open: found in runs/route_08, where the route without the clock spacing rule took these nets round
        (19 overflow left); not yet changed
+   * - DR-33
+     - The SDC's design slew limit of 0.75 ns, half the kit's 1.5 ns, made the tree stage's repair resize 3,439
+       cells and insert 2,125 buffers on 3,243 nets, and the global route stage's another 2,130 and 424, in
+       logic rows that then held the cells at 73.4%.
+     - high
+     - The design takes the kit's 1.5 ns. The SRAM inputs, whose views ask for 0.04 ns, are held to 0.75 ns by
+       the flow's run-time views, so that every repair keeps them there.
+     - logic row density and overflow at global route, router markers by round
+     - open: with 1.5 ns the repairs resized 741 and 512 cells and inserted 700 and 281 buffers, the rows held
+       69.5%, the global route after the repair overflowed on 13 edges (236 before) and the route stage left
+       19,555 markers after round 4 (27,694 before); the antenna repair's rounds then rose to 56,533, so that
+       layout went to no sign-off (runs/route_10)
    * - DR-31
      - The IR drop was sized at 1.60 V and shown at 1.80 V as the sign-off corner, and the currents were computed
        at the slow corner though they are largest at the fast one.

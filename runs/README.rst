@@ -296,3 +296,13 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - -
      - 17,563 routing and 7,093 GDS violations by the command, 421 shorts
      - 194 cells added, none moved
+   * - route_10
+     - 556b813 with the SDC's slew limit at 1.5 ns and the SRAM inputs at 0.75 ns in the run-time views, 8 threads
+       to the global route stage and 12 after
+     - final layout and GDS, no sign-off run (the antenna repair's rounds left more markers than route_09's)
+     - -1.98 at global route after its repair; +0.91 with placement wires after the detailed route
+     - -31.73 at global route
+     - -0.14 at global route
+     - 13 after the tree, 13 after the repair
+     - 19,555 router markers after round 4; 56,533 after the antenna repair's round 1
+     - logic rows 69.5% after the global route stage, 502,730 um2 of cells with taps

@@ -1,0 +1,119 @@
+The kit's slew limit in the SDC
+===============================
+
+The logic rows of the new floorplan held the cells at 73.4% after the global route stage (runs/route_08), and the
+detailed router's markers lie there (runs/route_09). The tree stage's repair was the largest single source of
+area in them: with the SDC's design limit of 0.75 ns, ``repair_design`` found 3,477 slew and 113 capacitance
+faults and resized 3,439 cells and inserted 2,125 buffers on 3,243 nets, and the global route stage's repair
+another 2,130 resized and 424 buffers for 2,266 slew faults (runs/route_08). The 0.75 ns limit was the
+project's own choice, half the kit's 1.5 ns, made to hold the SRAM inputs, whose views ask for 0.04 ns.
+
+This run gives the design the kit's limit of 1.5 ns at the slow corner and holds the SRAM inputs to 0.75 ns in
+the flow's run-time SRAM views instead (``scripts/sram_views.tcl`` writes ``max_transition : 0.75`` where the
+kit's view has 0.04), so that every repair still keeps those pins at 0.75 ns. The sign-off command holds them to
+the SDC's limit, as its ``[[timing.macro_pin]]`` entry says. Everything else is the flow of 556b813; the trial
+ran in a scratch checkout from synthesis (the run-time views are an input of synthesis) with 8 threads through
+the global route stage and 12 from the detailed route on.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - runs/route_08, trial a (0.75 ns)
+     - this run (1.5 ns)
+   * - tree stage's repair: slew / capacitance faults
+     - 3,477 / 113
+     - 758 / 126
+   * - tree stage's repair: cells resized, buffers
+     - 3,439, 2,125
+     - 741, 700
+   * - setup after the tree, before / after its repair (both corners' worst)
+     - +0.37 / +0.37 ns
+     - -0.72 / +0.06 ns
+   * - hold buffers of the tree stage
+     - 473
+     - 437
+   * - tree: insertion and skew at ss_100C_1v60, placement wires
+     - 2.543 to 2.820 ns, 0.277 ns
+     - 2.537 to 2.816 ns, 0.280 ns
+   * - global route after the tree: overflow (layer table)
+     - 19 (53)
+     - 13 (31)
+   * - global route stage's repair: slew / capacitance faults; resized, buffers
+     - 2,266 / 51; 2,130, 424
+     - 559 / 102; 512, 281
+   * - setup before / after that repair (both corners' worst), TNS after
+     - -4.80 / -0.73 ns, -62.74 ns
+     - -3.33 / -1.98 ns, -31.73 ns
+   * - hold after that repair
+     - -0.57 ns
+     - -0.14 ns
+   * - global route after the repair: overflow
+     - 236
+     - 13
+   * - cells with taps, all rows
+     - 532,414 um2
+     - 502,730 um2
+   * - logic rows outside the blockages (rowdens count, cells by their centres)
+     - 73.4%
+     - 69.5%
+
+The worst path after the stage's repair is the dechirp's lane-0 cosine path in both runs (``congestion.png``:
+the global route after the tree, cells by unit, macros in grey, overflow in yellow).
+
+Detailed route
+--------------
+
+The route stage ran rounds 0 to 4 with 12 threads in 72 minutes (runs/route_08: about 95 minutes at 14). Markers
+after each round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - runs/route_08 (0.75 ns)
+     - 66,246
+     - 55,270
+     - 52,620
+     - 34,165
+     - 27,694
+   * - this run (1.5 ns)
+     - 56,644
+     - 45,797
+     - 43,561
+     - 25,238
+     - 19,555
+
+The report of round 4 lists 6,646 met1 and 2,718 met2 shorts and 3,154 met1 and 1,270 met2 spacing markers among
+its 14,699 entries: still the logic rows, fewer of them. The route left 791 nets over an antenna rule (770 in
+runs/route_08), and setup with placement wires was +0.91 ns (both corners' worst), hold +0.03 ns.
+
+Antenna repair
+--------------
+
+The stage put 2,936 diodes (1,947 in runs/route_08, for 770 nets), and its router stopped in round 0 with
+DRT-1231: the pin ``u_peak/res_data[39]_reg/RESET_B`` had no access point any more. The stage now catches that
+stop, takes out the diodes that touch such a cell, takes the wires off the pin's net and the diodes' nets, and
+starts the router again, up to eight times. In this run no diode touched the cell (0 taken out); taking the wires
+off the reset net was enough, and the second start routed through. Its rounds 0 and 1 took 3 and 5 minutes and
+left 71,440 and 56,533 markers, against the route stage's 19,555; 114 nets still break an antenna rule. In
+runs/route_08 the same stage went from 27,694 to 50,103 and 36,147. The stage's first rounds route the diodes'
+nets again among the finished wires, and two rounds do not bring the route back to where it was: the antenna
+repair, not the route, now sets the markers of the final layout.
+
+Fill and GDS then ran (flow of this run, ``FIX_REPAIR = 0``), but with 56,533 markers this layout is worse than
+runs/route_09's, so it went to no sign-off run. The flow change (the slew limit, the run-time SRAM views and the
+antenna stage's restart) is kept, since the route stage's result is the better one; the last signed-off layout is
+runs/route_09's, made with the 0.75 ns limit.
+
+Next: give the antenna repair stage the rounds that it needs (the rounds after round 2 are those that work round
+the markers), or put the diodes in before the route stage's last rounds, so that the route's own rounds clean up
+after them.
