@@ -66,7 +66,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Slew
-# The design takes the kit's own limit of 1.5 ns at the slow corner. The SRAM views limit input slew to 0.04 ns,
-# which no cell meets at the slow corner: the flow's run-time views hold those pins to 0.75 ns instead
-# (scripts/sram_views.tcl), and the sign-off command to this limit.
-set_max_transition 1.5 [current_design]
+# The SRAM views limit input slew to 0.04 ns, which no cell meets at the slow corner. Their pins are held
+# to this design limit instead, which is half the cells' own limit.
+set_max_transition 0.75 [current_design]

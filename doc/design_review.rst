@@ -291,13 +291,16 @@ repair counts of runs/route_08 and runs/route_10.
        cells and insert 2,125 buffers on 3,243 nets, and the global route stage's another 2,130 and 424, in
        logic rows that then held the cells at 73.4%.
      - high
-     - The design takes the kit's 1.5 ns. The SRAM inputs, whose views ask for 0.04 ns, are held to 0.75 ns by
-       the flow's run-time views, so that every repair keeps them there.
-     - logic row density and overflow at global route, router markers by round
+     - Tried: the design takes the kit's 1.5 ns, and the flow's run-time SRAM views hold the SRAM inputs to
+       0.75 ns. Not kept: the routed timing lost more than the route gained. Open: a repair that lowers the area
+       without leaving weak drivers on nets that the routed wires load.
+     - logic row density and overflow at global route, router markers by round, the command's figures on the
+       final layout
      - open: with 1.5 ns the repairs resized 741 and 512 cells and inserted 700 and 281 buffers, the rows held
-       69.5%, the global route after the repair overflowed on 13 edges (236 before) and the route stage left
-       19,555 markers after round 4 (27,694 before); the antenna repair's rounds then rose to 56,533, so that
-       layout went to no sign-off (runs/route_10)
+       69.5%, the global route after the repair overflowed on 13 edges (236 before), and the command counted
+       14,203 routing and 4,386 GDS violations against 15,259 and 5,506, but setup fell to -4.535 ns (493
+       endpoints), hold to -0.088 ns and 523 outputs went over their capacitance limit (runs/route_10); the flow
+       keeps 0.75 ns
    * - DR-31
      - The IR drop was sized at 1.60 V and shown at 1.80 V as the sign-off corner, and the currents were computed
        at the slow corner though they are largest at the fast one.

@@ -299,10 +299,11 @@ unless a column says otherwise; a dash means the stage did not produce the figur
    * - route_10
      - 556b813 with the SDC's slew limit at 1.5 ns and the SRAM inputs at 0.75 ns in the run-time views, 8 threads
        to the global route stage and 12 after
-     - final layout and GDS, no sign-off run (the antenna repair's rounds left more markers than route_09's)
-     - -1.98 at global route after its repair; +0.91 with placement wires after the detailed route
-     - -31.73 at global route
-     - -0.14 at global route
+     - final layout, GDS and the sign-off command without recording (SIGNOFF FAIL on the record and an unneeded
+       pending row); not adopted, setup and hold worse than route_09
+     - -4.535 (493 endpoints); -1.98 at global route after its repair
+     - -316.6; -31.73 at global route
+     - -0.088 at ss_100C_1v60; -0.14 at global route
      - 13 after the tree, 13 after the repair
-     - 19,555 router markers after round 4; 56,533 after the antenna repair's round 1
+     - 19,555 router markers after round 4; 14,203 routing and 4,386 GDS violations by the command, 354 shorts
      - logic rows 69.5% after the global route stage, 502,730 um2 of cells with taps

@@ -28,12 +28,12 @@ set kit $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 file mkdir $output
 
 foreach macro $macros {
-    # Liberty with a pin slew limit that the kit's cells can meet
+    # Liberty without the pin slew limit
     # The kit's 0.04 ns limit on the address, mask and data pins is met by no cell at the slow corner, so
-    # repair stalls on it. The flow holds these pins to 0.75 ns instead, half the design's limit.
+    # repair stalls on it. The SDC bounds these pins instead.
     set lib [file join $kit lib ${macro}_TT_1p8V_25C.lib]
     set text [slurp $lib]
-    set count [regsub -all -line {^(\s*max_transition\s*:\s*)0\.04(\s*;\s*)$} $text {\10.75\2} text]
+    set count [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $text {} text]
     if {!$count} {
         puts stderr "sram_views: no 0.04 ns pin limit found in $lib"
         exit 1

@@ -33,7 +33,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_ram/addr0*", "*u_ram/addr1*", "*u_ram/wmask0*"]
-reason = "the SRAM views limit input slew to 0.04 ns, which no cell of the kit meets; the SDC's limit holds them here, and the flow's run-time views hold them to 0.75 ns"
+reason = "the SRAM views limit input slew to 0.04 ns, which no cell of the kit meets; the SDC's limit holds them"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

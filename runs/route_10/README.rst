@@ -104,16 +104,69 @@ DRT-1231: the pin ``u_peak/res_data[39]_reg/RESET_B`` had no access point any mo
 stop, takes out the diodes that touch such a cell, takes the wires off the pin's net and the diodes' nets, and
 starts the router again, up to eight times. In this run no diode touched the cell (0 taken out); taking the wires
 off the reset net was enough, and the second start routed through. Its rounds 0 and 1 took 3 and 5 minutes and
-left 71,440 and 56,533 markers, against the route stage's 19,555; 114 nets still break an antenna rule. In
-runs/route_08 the same stage went from 27,694 to 50,103 and 36,147. The stage's first rounds route the diodes'
-nets again among the finished wires, and two rounds do not bring the route back to where it was: the antenna
-repair, not the route, now sets the markers of the final layout.
+left 71,440 and 56,533 markers by the router's running count, against the route stage's 19,555; 114 nets still
+break an antenna rule. In runs/route_08 the same stage went from 27,694 to 50,103 and 36,147. A separate router
+session that read the stage's saved database (rounds 0 to 2, stopped in round 3 to free the cores) counted 27,707,
+27,706 and 27,702 markers: the running count of the stage's own rounds is not the markers that it saves.
 
-Fill and GDS then ran (flow of this run, ``FIX_REPAIR = 0``), but with 56,533 markers this layout is worse than
-runs/route_09's, so it went to no sign-off run. The flow change (the slew limit, the run-time SRAM views and the
-antenna stage's restart) is kept, since the route stage's result is the better one; the last signed-off layout is
-runs/route_09's, made with the 0.75 ns limit.
+Final layout and sign-off
+-------------------------
 
-Next: give the antenna repair stage the rounds that it needs (the rounds after round 2 are those that work round
-the markers), or put the diodes in before the route stage's last rounds, so that the route's own rounds clean up
-after them.
+Fill and GDS then ran (``FIX_REPAIR = 0``). By the router's own count the antenna repair's layout holds more
+markers than runs/route_09's, but a fresh router session that read the saved database counted 27,707 in its
+round 0, and the sign-off command judges the GDS, so the command ran on it in the scratch checkout
+(``signoff run signoff/are.toml -D build=build/are -j 8``, without ``--record``). It ended SIGNOFF FAIL: the
+pending row ``are:clocks`` had nothing left to cover (the port register skew passed) and the record check found
+the figures of another layout; the rest is open. ``paths_signoff.txt`` lists the worst paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - runs/route_09 (0.75 ns)
+     - this run (1.5 ns)
+   * - routing violations by the command's count
+     - 15,259
+     - 14,203
+   * - DRC violations in the GDS
+     - 5,506
+     - 4,386
+   * - LVS shorts
+     - 459
+     - 354
+   * - nets over an antenna rule
+     - 63
+     - 114
+   * - setup at ss_100C_1v60, ``func``
+     - -2.687 ns, 188 endpoints, 47.72 ns in all
+     - -4.535 ns, 493 endpoints, 316.6 ns in all
+   * - hold
+     - -0.006 ns, one scan input
+     - -0.088 ns at ss_100C_1v60 and -0.035 ns at ff_n40C_1v95 on working bank 3's read address, 6 to 11
+       endpoints
+   * - pins over the slew / capacitance limit at ss_100C_1v60
+     - 5,688 over 0.75 ns / 74
+     - 3,954 over 1.5 ns / 523
+   * - port register skew of ``clk`` at ss_100C_1v60 (limit 0.5 ns)
+     - 0.543 ns
+     - 0.435 ns
+   * - ports without a buffer
+     - 29
+     - 32
+   * - static IR drop, power
+     - 0.77%, 117.0 mW
+     - 0.75%, 115.5 mW
+   * - placed cells, cell area
+     - 55,591, 521,824 um2
+     - 55,017, 494,614 um2
+
+The route, DRC, LVS and the clocks gain, but setup, hold, antennas and capacitance lose. The worst setup path is
+the dechirp's lane-0 cosine path again, now with an ``a21oi_1`` driving 150 fF at 4.8 ns of slew and
+``clkbuf_1`` cells at 1.1 to 1.5 ns: with the kit's limit the repair leaves weak drivers on nets that the routed
+wires then load far beyond the estimate, and 523 outputs end over their capacitance limit. The 0.75 ns limit had
+worked as a margin for the routed wires. The layout was therefore not adopted, and the flow keeps the 0.75 ns
+limit: runs/route_09 stays the last signed-off layout. The antenna stage's restart after DRT-1231 is kept.
+
+Next: a lower density must not cost the routed timing. Candidates are a limit on capacitance or wire length in
+the repair rather than on slew alone, and an antenna repair with the rounds it needs, or with its diodes put in
+before the route stage's last rounds.

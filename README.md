@@ -62,14 +62,12 @@ post-route repair stage is left out by default, since its router routes the whol
 on the unfinished route reached 128,292 markers within its first round (runs/route_09). The density of the logic
 rows remains the cause of the unfinished route.
 
-Since then the SDC takes the kit's slew limit of 1.5 ns in place of the design's own 0.75 ns, and the flow's
-run-time SRAM views hold the SRAM inputs to 0.75 ns (DR-33). In a trial of that flow (runs/route_10) the repairs
-added about 1,800 fewer buffers, the logic rows held 69.5% instead of 73.4%, the global route after its repair
-overflowed on 13 edges instead of 236, and the route stage left 19,555 markers after round 4 instead of 27,694.
-The antenna repair stage's two rounds then raised them to 56,533, so that layout had no sign-off run, and the
-figures above remain those of runs/route_09 and eco_02, made with the 0.75 ns limit. The flow at this commit
-therefore gives a different layout, and `make signoff` will fail the command's record check until a layout of it
-is signed off and recorded (`signoff run ... --record`).
+A trial with the kit's slew limit of 1.5 ns in the SDC, in place of the design's own 0.75 ns, and the SRAM inputs
+held to 0.75 ns by the flow's run-time views (runs/route_10, DR-33) added about 1,800 fewer buffers, held the
+logic rows at 69.5% instead of 73.4%, overflowed the global route after its repair on 13 edges instead of 236,
+and lowered the command's routing and DRC counts to 14,203 and 4,386. Its setup fell to -4.535 ns, its hold to
+-0.088 ns, and 523 outputs went over their capacitance limit, since weak drivers were left on nets that the
+routed wires then loaded, so the flow keeps 0.75 ns and runs/route_09 stays the signed-off layout.
 
 The hand-off views (`make views`, `make eco-views`) now also hold the final database, the timing of each mode and
 corner, the IR drop of each rail and the global route's usage by layer, with maps. The integration notes
