@@ -81,4 +81,8 @@ The change's flip-flops are clocked from a leaf of the base's tree, and on this 
 (339.7 ps), and its second started the flip-flops at the middle of their leaf, which on the new floorplan does
 not hold them within the limit. The other open classes are the base's, grown by the routed-again nets.
 
-Not run here: the ECO's own checks (scan shift, four-state, clock tree) and its hand-off views on this base.
+The hand-off views (``make eco-views``) were written from this database, and the revision's own checks
+(``make signoff-own-eco``) ran on it: the scan shift through all eight chains and the four-state simulation
+pass; the clock tree check misses at ss_100C_1v60 as the base does, with 3.803 ns of insertion at
+``u_peak/res_data[29]_reg`` and 1.000 ns of skew (the base: 3.795 and 0.992 ns), and is within at
+tt_025C_1v80 (2.100 and 0.549 ns) and ff_n40C_1v95 (1.361 and 0.338 ns).
