@@ -7,7 +7,8 @@ a range line whose intensity sum LS is above 2^e is left out of the cross-spectr
 the contrast sums. The exponent resets to 0, which turns the rule off, so the revision behaves as the base until
 software sets it. The interface document gives the field, and the specification the rule.
 
-The revision is the base's routed database with 169 cells added by a script. Macros, pins, the grid and the clock
+The revision is the base's routed database with 194 cells added by a script (runs/eco_02, on the base of
+runs/route_09; 169 on the first floorplan's base, runs/eco_01). Macros, pins, the grid and the clock
 tree are the base's, every base cell keeps its place, and the base's RTL and scripts stay as they are, so ``make``
 still rebuilds the base unchanged. The integration notes list what the chip sees as the same and as different.
 
@@ -56,7 +57,8 @@ Proof
 
 ``make signoff`` runs ``signoff run signoff/are_eco.toml -D build=build/are_eco -D base=build/are``. The
 configuration includes the base's locked limits and adds a ``[frozen]`` table on the base's final database and a
-goal on the cells added and moved. Every check below passed in ``make signoff`` of d3cfbd9 (runs/eco_01).
+goal on the cells added and moved. Every check below passed in the sign-off run of runs/eco_02, on the new
+floorplan's base, as it did in ``make signoff`` of d3cfbd9 on the first one (runs/eco_01).
 
 .. list-table::
    :header-rows: 1
@@ -70,19 +72,20 @@ goal on the cells added and moved. Every check below passed in ``make signoff`` 
      - the final netlist against the patched RTL itself
    * - ``frozen``
      - pins, pin order, outline, placement and clock tree against the base, the seven new clock sinks excepted:
-       no change, and 169 cells added, none moved, removed or resized
+       no change, and 194 cells added, none moved, removed or resized
    * - ``goals``
-     - the cells added and moved, at most 250: 169
+     - the cells added and moved, at most 250: 194
    * - ``bench``, ``gatesim``, ``coverage``, ``mutants``
      - the patched bench's twelve runs on the patched RTL and on the netlists
 
 Both equivalence checks hold ``scan_en`` and ``scan_mode`` at 0. The scan path is checked instead by
-``make check-scan``, which shifts through all eight chains of the ECO's final netlist and passed in the same run.
+``make check-scan``, which shifts through all eight chains of the ECO's final netlist and passed in both runs.
 
 Added cells
 ===========
 
-The 169 cells are counted by kind from ``build/are_eco/gates_stat.txt`` and the ECO's final database of that run.
+The cells are counted by kind from ``build/are_eco/gates_stat.txt`` and the script's log of runs/eco_02 (165
+cells of the gates, 194 after the repair of the new nets).
 
 .. list-table::
    :header-rows: 1
@@ -103,17 +106,17 @@ The 169 cells are counted by kind from ``build/are_eco/gates_stat.txt`` and the 
      - 19
      - drive and delay of the gates' nets
    * - buffers of the repair
-     - 4
+     - 29 (4 on the first floorplan's base)
      - added on the new nets after placement
    * - Total
-     - 169
+     - 194
      -
 
 The 158 cells of the mapped gates are the middle three rows. Each new flip-flop shares the clock leaf, reset and
 scan enable of its neighbour, so the tree gets seven sinks and no buffer. The six exponent bits enter the scan
 chain just ahead of ``cfg_max_iter[0]`` and ``line_excluded`` just ahead of ``line_sum[0]``, both in chain 2. The
-gates sit in free sites round the line sum's registers in the spine, and 227 nets were routed again
-(runs/eco_01, whose ``eco_cells.png`` shows the new cells).
+gates sit in free sites round the line sum's registers in the spine, and 252 nets were routed again
+(runs/eco_02, whose ``eco_cells.png`` shows the new cells; 227 in runs/eco_01).
 
 Seven flip-flops
 ----------------
@@ -137,8 +140,8 @@ The line test is most of the change. It compares the 24-bit LS with 2^e over the
 masks of 24 places (above, at and below e), take the AND of each with LS and reduce the results in OR trees. An
 exponent of 24 or more must exclude nothing, and 0 must turn the rule off. The comparison is costly even as
 written in the RTL. The patched RTL's own synthesis, which maps ``line_sum > 2^e`` directly, grows the correlate
-unit by 99 cells, from 7,560 to 7,659 (``synth_stat.txt`` of ``build/are_eco`` against that of ``build/are``). We
-use the mask form because the masks are static during a run, so LS passes only the ANDs and the OR trees, which
+unit by 99 cells, from 7,560 to 7,659 (``synth_stat.txt`` of ``build/are_eco`` against that of ``build/are``). The
+gates use the mask form because the masks are static during a run, so LS passes only the ANDs and the OR trees, which
 halves its depth (2.28 ns against 3.92 ns in the kit's slow cells without wires, runs/eco_01, attempt 2).
 
 The new field also needs its own terms in the register file. Six multiplexers load it from a ``CTRL`` write, six
@@ -147,20 +150,23 @@ the ten-bit word offset and ``busy``.
 
 Finally, the gates are mapped for delay like the base, since the test joins the accumulate enable's path to the
 banks. The mapping buffers and sizes the nets, which gives the 19 buffers and inverters, and the repair after
-placement adds four more buffers.
+placement adds 29 more buffers on the new floorplan's base (four on the first floorplan's).
 
 What stays open
 ===============
 
-The revision inherits every miss of the base, so it is not signed off either. ``make signoff`` ends
+The revision inherits every miss of the base, so it is not signed off either. Its sign-off run ends
 ``SIGNOFF OPEN`` for ``are_eco`` with the base's seven open checks, each under its row in ``signoff/pending``,
-and the record runs/eco_01 compares every figure with the base's. The change itself adds the following.
+and the record runs/eco_02 compares every figure with the base's (runs/route_09). The change itself adds the
+following.
 
-- Setup at ss_100C_1v60 misses on the base's dechirp path by 4.398 ns, at 80 endpoints against the base's 72.
-  The eight new ones miss by at most 0.04 ns. One is behind the new read term (``u_regs/apb_rdata[21]_reg``), and
-  seven are on base nets routed again beside the change.
-- The change adds no antenna diodes, and its nets were not repaired for antennas, so 111 nets break an antenna
-  rule against the base's 107.
-- The nets routed again add router markers, and the GDS has 10,984 DRC violations against the base's 10,073.
+- Setup at ss_100C_1v60 misses on the base's dechirp path by 2.755 ns, at 252 endpoints against the base's 188,
+  and hold at ff_n40C_1v95 by 0.037 ns at three scan inputs (``u_regs/apb_rdata[11]_reg/SCD`` the worst).
+- The seven new flip-flops hang on a leaf of the base's tree, and 14 of their clock pins see 240.7 ps of slew at
+  tt_025C_1v80 against 150 ps.
+- The change adds no antenna diodes, and its nets were not repaired for antennas, so 73 nets break an antenna
+  rule against the base's 63.
+- The nets routed again add router markers: the GDS has 7,093 DRC violations against the base's 5,506, and two
+  routed-again wires touch a 32x512 SRAM master's inner met2 and met4 at its edge.
 - No bench case reaches a line sum of exactly 2^e, so the bench cannot tell ``>`` from ``>=`` there. The model's
   own test covers that case, and the equivalence checks prove the netlist equal to the RTL for it.

@@ -11,8 +11,8 @@ specified in the specification and the interface document.
 Neither revision is signed off. The base's detailed route is not finished, so its GDS still has DRC violations
 and shorts, and setup at ss_100C_1v60 misses (see Status). The base's figures below come from the final layout of
 the current floorplan and its sign-off run (runs/route_09), and its hand-off views are written from that
-database. Where this document gives figures of ``are_eco``, they are those of runs/eco_01, which was built on the
-first floorplan. The revision's figures on the new base follow in runs/eco_02. Each figure names the run that
+database. The figures of ``are_eco`` are those of runs/eco_02, built on that base, where they are marked so;
+those marked runs/eco_01 were built on the first floorplan. Each figure names the run that
 gave it, so that it can be replaced when the block is rebuilt.
 
 Outline and pins
@@ -106,8 +106,10 @@ sit below the APB pins.
 
 The specification limits the insertion delay to every clock pin, SRAM clock pins included, to 3.5 ns and the
 skew to 0.6 ns. ``make check-clock-tree`` measures both on the final database with the hand-off SPEF of each
-corner, counting the rising edge from the ``clk`` pin to every flip-flop and every SRAM clock pin, but it has not
-been run on the runs/route_09 layout. The figures below are the sign-off command's clock arrivals on that layout
+corner, counting the rising edge from the ``clk`` pin to every flip-flop and every SRAM clock pin. On the
+runs/route_09 layout it gives 3.795 ns of insertion and 0.992 ns of skew at ss_100C_1v60, over both limits, 2.084
+and 0.533 ns at tt_025C_1v80 and 1.349 and 0.326 ns at ff_n40C_1v95; the ECO revision gives 3.803 and 1.000 ns at
+ss_100C_1v60 (runs/eco_02). The figures below are the sign-off command's clock arrivals on the base layout
 (runs/route_09). They cover the clock pins of the 4,824 flip-flops on ``clk`` and leave out the sixteen SRAM clock
 pins.
 
@@ -274,16 +276,16 @@ crosses a clock domain.
 
 The base's lengths are those of the runs/route_09 layout, whose chains were stitched on the placement of
 runs/route_08. They are the same as on the first floorplan (runs/route_05). The ECO revision's lengths are those of
-``make signoff`` of d3cfbd9 (runs/eco_01), built on the first floorplan, whose seven new flip-flops all joined
-chain 2. The chains are stitched by location after global placement (``flow/are/scan_stitch.tcl``). Each clock's
+runs/eco_02, built on the runs/route_09 base, whose seven new flip-flops all joined chain 2 (696 flip-flops), as
+they did on the first floorplan (runs/eco_01). The chains are stitched by location after global placement (``flow/are/scan_stitch.tcl``). Each clock's
 flip-flops are ordered along a space-filling curve over the core and cut into chains of equal length, each starting
 at the end nearest its ``scan_in`` pin.
 
 ``make place`` writes the chain list ``build/are/scan_chains.txt``, and ``make eco`` writes that of the ECO
 revision, ``build/are_eco/scan_chains.txt``. Each line gives the chain, its clock, its length and its flip-flops
 from ``scan_in`` to ``scan_out``. ``make check-scan`` simulates a shift through every chain of the final netlist.
-It passed on both revisions of the first floorplan (runs/route_05, runs/eco_01), and it has not been run on the
-netlist of runs/route_09. The SRAMs are outside the chains, and they have no built-in self-test. Capture, with
+It passed on both revisions of the first floorplan (runs/route_05, runs/eco_01) and on both of the new one
+(runs/route_09, runs/eco_02). The SRAMs are outside the chains, and they have no built-in self-test. Capture, with
 ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the constraints and has not been timed on its own, and no
 test patterns come with the block.
 
@@ -304,10 +306,10 @@ by ``make eco-views``. The bright-target revision document describes how the cha
      - the bright-target exponent, reset to 0, which turns the rule off
    * - Cells
      - the base
-     - the base and 169 more, none moved (runs/eco_01, first floorplan)
+     - the base and 194 more, none moved (runs/eco_02)
    * - Scan chain 2
      - 689 flip-flops (runs/route_09)
-     - 696 flip-flops (runs/eco_01, first floorplan)
+     - 696 flip-flops (runs/eco_02)
    * - LEF, SDC of each mode
      - the same files
      - the same files
@@ -322,7 +324,7 @@ by ``make eco-views``. The bright-target revision document describes how the cha
      - each revision's own
 
 With the exponent at 0 the ECO revision behaves exactly as the base, so software written for the base runs on
-either. The revision's figures on the new base follow in runs/eco_02.
+either.
 
 Estimates
 =========
@@ -417,10 +419,12 @@ electrical checks are open, and each open class stands with its figure in ``sign
 
 The unbuffered ports aside, the open figures follow from the unfinished route, whose markers lie in the dense
 logic rows, and the post-route repair of slew, setup and hold is left out while the route is unfinished
-(runs/route_09). The project's own clock-tree check has not been run on this layout, and the flip-flops alone
-already miss its limits at ss_100C_1v60 (see Clocks). The hand-off timing, with the flow's own extraction, reads
+(runs/route_09). The project's own clock-tree check misses its limits at ss_100C_1v60 on this layout (see
+Clocks), and its floorplan, scan and four-state checks pass. The hand-off timing, with the flow's own extraction, reads
 -2.680 ns over 191 endpoints at ss_100C_1v60 and no hold miss (hand-off views of runs/route_09). The command's
 figures above are the ones that sign-off judges.
 
-The ECO revision ended ``SIGNOFF OPEN`` on the first floorplan, with setup -4.398 ns at ss_100C_1v60, 10,984 DRC
-violations and 434 shorts (runs/eco_01). Its figures on the new base follow in runs/eco_02.
+The ECO revision ends ``SIGNOFF OPEN`` on the new base with the base's seven open checks: setup -2.755 ns at
+ss_100C_1v60 at 252 endpoints, hold -0.037 ns at ff_n40C_1v95, 7,093 DRC violations, 421 shorts and two wires at
+an SRAM edge, 73 nets over an antenna rule, and 240.7 ps of clock slew at tt_025C_1v80 on 14 clock pins of its
+new flip-flops (runs/eco_02). On the first floorplan it read -4.398 ns, 10,984 and 434 (runs/eco_01).
