@@ -165,7 +165,7 @@ the dechirp's lane-0 cosine path again, now with an ``a21oi_1`` driving 150 fF a
 ``clkbuf_1`` cells at 1.1 to 1.5 ns: with the kit's limit the repair leaves weak drivers on nets that the routed
 wires then load far beyond the estimate, and 523 outputs end over their capacitance limit. The 0.75 ns limit had
 worked as a margin for the routed wires. The layout was therefore not adopted, and the flow keeps the 0.75 ns
-limit: runs/route_09 stays the last signed-off layout. The antenna stage's restart after DRT-1231 is kept.
+limit: runs/route_09 stays the layout of record (SIGNOFF OPEN). The antenna stage's restart after DRT-1231 is kept.
 
 Next: a lower density must not cost the routed timing. Candidates are a limit on capacitance or wire length in
 the repair rather than on slew alone, and an antenna repair with the rounds it needs, or with its diodes put in

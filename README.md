@@ -13,8 +13,8 @@ bright-target rule is `are_eco`.
 
 Each figure names the run and the commit that made it. The block is not signed off. The base revision's figures
 come from the new floorplan's first final layout and its sign-off run (runs/route_09: stages of a6cf0d8 to the
-antenna repair, e79a452 after it), which ended SIGNOFF OPEN, and the ECO revision's from the landed ECO script on that
-base (runs/eco_02), also SIGNOFF OPEN. The picture shows met1 to met5 of the base layout's GDS.
+antenna repair, e79a452 after it), which ended SIGNOFF OPEN, and the ECO revision's from the ECO script of d3cfbd9
+on that base (runs/eco_02), also SIGNOFF OPEN. The picture shows met1 to met5 of the base layout's GDS.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -57,7 +57,7 @@ channels at 40 to 70% lowered the rows to 55-59% after placement but overflowed 
 edges over the west macros (runs/route_08), so the channels stay closed. On the new floorplan's final layout
 (runs/route_09) every class that the command leaves open is smaller than on the first floorplan (routing 15,259
 against 18,156 violations, DRC 5,506 against 10,073, setup -2.687 against -4.40 ns, port register skew 0.543
-against 1.63 ns), no wire touches the SRAM masters' edges any more, and the IR drop stays at 0.77%. The
+against 1.63 ns), no wire touches the SRAM masters' edges any more, and the IR drop is 0.77%. The
 post-route repair stage is left out by default, since its router routes the whole design again from round 0 and
 on the unfinished route reached 128,292 markers within its first round (runs/route_09). The density of the logic
 rows remains the cause of the unfinished route.
@@ -67,7 +67,7 @@ held to 0.75 ns by the flow's run-time views (runs/route_10, DR-33) added about 
 logic rows at 69.5% instead of 73.4%, overflowed the global route after its repair on 13 edges instead of 236,
 and lowered the command's routing and DRC counts to 14,203 and 4,386. Its setup fell to -4.535 ns, its hold to
 -0.088 ns, and 523 outputs went over their capacitance limit, since weak drivers were left on nets that the
-routed wires then loaded, so the flow keeps 0.75 ns and runs/route_09 stays the signed-off layout.
+routed wires then loaded, so the flow keeps 0.75 ns and runs/route_09 stays the layout of record.
 
 The hand-off views (`make views`, `make eco-views`) now also hold the final database, the timing of each mode and
 corner, the IR drop of each rail and the global route's usage by layer, with maps. The integration notes
