@@ -151,8 +151,7 @@ the session now takes the rule off first.
 One more run of the stage with the repair on (``FIX_REPAIR=1 FIX_ROUTE_ROUNDS=2``, scratch checkout of 7edbd1c
 on this run's antenna repair database, 12 threads) repaired as the fifth run did (1,240 cells, 3,674 nets routed
 again), and its router ended round 0 at 180,498 markers by its running count, after about 20 minutes. It was
-stopped in round 1 to free the cores, so its saved result was not judged. In runs/route_10 a fresh router
-session read a database whose stage had reported 56,533 markers and counted 27,707, so the running count alone
-does not show what such a stage saves.
+stopped in round 1 to free the cores, so its saved result was not judged. A fresh router session that read this
+run's antenna repair database counted 36,488 markers in its round 0, against the 36,147 that the stage reported.
 
 Not run here: the post-route repair on a clean route, and any further router rounds.

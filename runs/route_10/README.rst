@@ -107,7 +107,9 @@ off the reset net was enough, and the second start routed through. Its rounds 0 
 left 71,440 and 56,533 markers by the router's running count, against the route stage's 19,555; 114 nets still
 break an antenna rule. In runs/route_08 the same stage went from 27,694 to 50,103 and 36,147. A separate router
 session that read the stage's saved database (rounds 0 to 2, stopped in round 3 to free the cores) counted 27,707,
-27,706 and 27,702 markers: the running count of the stage's own rounds is not the markers that it saves.
+27,706 and 27,702 markers. The stage's rounds ran in the same session as its stopped first start, whose markers
+its count may still hold; on runs/route_09's antenna repair database, whose stage had no restart, a fresh session
+counted 36,488 against the stage's 36,147.
 
 Final layout and sign-off
 -------------------------
