@@ -21,6 +21,15 @@ proc legalize {} {
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+# Port buffers: sign-off asks for a buffer at every port that switches. The clock ports are left to the tree.
+# They go in after the first repair, which has buffered the scan enable's and the resets' fan-out from their
+# ports: put in front of those nets first, a buffer made the repair rebuild a tree for 4,914 loads behind a
+# cell, which ran for many minutes. Left to choose, the command took the delay buffer clkdlybuf4s15_1. A
+# second repair then sizes the port buffers and the nets that they drive.
+set cells_before [llength [$block getInsts]]
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] port buffers"
+repair_design
 flow_read_sdc $sdc_file
 repair_tie_fanout -separation 2 $kit_tie_master/LO
 repair_tie_fanout -separation 2 $kit_tie_master/HI
