@@ -311,6 +311,63 @@ foreach inst $added {
 }
 puts "eco: new cells legalized, at most [format %.1f [flow_um $moved]] um from their start"
 
+# Clock leaf of the exponent flip-flops
+# The legalizer spreads the new flip-flops over the crowded rows around their leaf; on the CTRL register's
+# leaf they put 14 clock pins over the clock slew limit (runs/eco_02: 240.7 ps). They take a leaf of their
+# own: a buffer of the leaf driver's master, driven from the same branch net as the leaf, at the middle of
+# the six flip-flops, so that its insertion delay stays that of its siblings.
+set exp_flops [lrange $flops 0 5]
+set leaf_net [[[lindex $exp_flops 0] findITerm CLK] getNet]
+set leaf_driver NULL
+foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+    }
+}
+if {$leaf_driver eq "NULL"} {
+    flow_fail "eco: the clock leaf [$leaf_net getName] has no driver"
+}
+set branch_net NULL
+foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        set branch_net [$iterm getNet]
+    }
+}
+if {$branch_net eq "NULL"} {
+    flow_fail "eco: the clock leaf driver [$leaf_driver getName] has no input net"
+}
+set leaf_master [$leaf_driver getMaster]
+set exp_leaf [odb::dbInst_create $block $leaf_master clk_eco_bright_exp]
+set exp_net [odb::dbNet_create $block clk_eco_bright_exp_net]
+$exp_net setSigType CLOCK
+foreach mterm [$leaf_master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+        [$exp_leaf findITerm [$mterm getName]] connect $branch_net
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        [$exp_leaf findITerm [$mterm getName]] connect $exp_net
+    }
+}
+set sum_x 0
+set sum_y 0
+foreach flop $exp_flops {
+    set clk_pin [$flop findITerm CLK]
+    $clk_pin disconnect
+    $clk_pin connect $exp_net
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+$exp_leaf setLocation [expr {$sum_x / 6}] [expr {$sum_y / 6}]
+$exp_leaf setPlacementStatus PLACED
+lappend added $exp_leaf
+dict set placed [$exp_leaf getName] [$exp_leaf getLocation]
+global_connect
+eco_legalize
+puts "eco: exponent flip-flops on leaf [$exp_leaf getName] ([$leaf_master getName]) from [$branch_net getName], beside [$leaf_driver getName]"
+
 # Repair of the new nets
 # The mapped gates are the smallest that do the function, and the line test's output runs from the line
 # sum to the accumulate enable's loads. Every base net is left alone, and so is every base cell but the
