@@ -9,7 +9,8 @@ design, and the status column says where each stands at the commit that last cha
 to DR-21 come from reading the runs of the first full pass (runs/route_03 to route_06 and eco_01), and rows
 DR-22 to DR-31 from a reading of the new floorplan section against the rest of the specification, before its
 arrangements were routed. DR-32 comes from the overflow of the global route in runs/route_08, and DR-33 from the
-repair counts of runs/route_08 and runs/route_10.
+repair counts of runs/route_08 and runs/route_10, and DR-34 from the router markers of runs/route_09 against the
+density of the rows.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +303,17 @@ repair counts of runs/route_08 and runs/route_10.
        14,203 routing and 4,386 GDS violations against 15,259 and 5,506, but setup fell to -4.535 ns (493
        endpoints), hold to -0.088 ns and 523 outputs went over their capacitance limit (runs/route_10); the flow
        keeps 0.75 ns
+   * - DR-34
+     - The logic rows outside the channels held the cells at 73.4% after the tree while the channels' rows
+       (255,200 um2 under soft blockages) held only the face registers; the detailed router's markers gather in
+       the bins over 80% (runs/route_09: 9,103 of 17,820 in 59 bins).
+     - high
+     - Tried: the global placer may fill the channels between macros to 30, 40 or 50% with the edge strips
+       closed (runs/route_08 had opened both at 40 to 70%). Not kept: the rows gained 2.7 to 4.3 points, but the global route's demand grew by 15 to 23% and its
+       overflow from 19 to 2,812 and more, on met4 over the macros. Open: lower the hot bins (the spine's north
+       end, the transform's read selection, the register file beside bank 3) without moving logic across macros.
+     - logic row density, bins over 80%, demand and overflow at global route after the tree
+     - open: runs/route_11
    * - DR-31
      - The IR drop was sized at 1.60 V and shown at 1.80 V as the sign-off corner, and the currents were computed
        at the slow corner though they are largest at the fast one.
