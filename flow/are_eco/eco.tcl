@@ -311,63 +311,6 @@ foreach inst $added {
 }
 puts "eco: new cells legalized, at most [format %.1f [flow_um $moved]] um from their start"
 
-# Clock leaf of the exponent flip-flops
-# The legalizer spreads the new flip-flops over the crowded rows around their leaf; on the CTRL register's
-# leaf they put 14 clock pins over the clock slew limit (runs/eco_02: 240.7 ps). They take a leaf of their
-# own: a buffer of the leaf driver's master, driven from the same branch net as the leaf, at the middle of
-# the six flip-flops, so that its insertion delay stays that of its siblings.
-set exp_flops [lrange $flops 0 5]
-set leaf_net [[[lindex $exp_flops 0] findITerm CLK] getNet]
-set leaf_driver NULL
-foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set leaf_driver [$iterm getInst]
-    }
-}
-if {$leaf_driver eq "NULL"} {
-    flow_fail "eco: the clock leaf [$leaf_net getName] has no driver"
-}
-set branch_net NULL
-foreach iterm [$leaf_driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        set branch_net [$iterm getNet]
-    }
-}
-if {$branch_net eq "NULL"} {
-    flow_fail "eco: the clock leaf driver [$leaf_driver getName] has no input net"
-}
-set leaf_master [$leaf_driver getMaster]
-set exp_leaf [odb::dbInst_create $block $leaf_master clk_eco_bright_exp]
-set exp_net [odb::dbNet_create $block clk_eco_bright_exp_net]
-$exp_net setSigType CLOCK
-foreach mterm [$leaf_master getMTerms] {
-    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    if {[$mterm getIoType] eq "INPUT"} {
-        [$exp_leaf findITerm [$mterm getName]] connect $branch_net
-    } elseif {[$mterm getIoType] eq "OUTPUT"} {
-        [$exp_leaf findITerm [$mterm getName]] connect $exp_net
-    }
-}
-set sum_x 0
-set sum_y 0
-foreach flop $exp_flops {
-    set clk_pin [$flop findITerm CLK]
-    $clk_pin disconnect
-    $clk_pin connect $exp_net
-    lassign [$flop getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-$exp_leaf setLocation [expr {$sum_x / 6}] [expr {$sum_y / 6}]
-$exp_leaf setPlacementStatus PLACED
-lappend added $exp_leaf
-dict set placed [$exp_leaf getName] [$exp_leaf getLocation]
-global_connect
-eco_legalize
-puts "eco: exponent flip-flops on leaf [$exp_leaf getName] ([$leaf_master getName]) from [$branch_net getName], beside [$leaf_driver getName]"
-
 # Repair of the new nets
 # The mapped gates are the smallest that do the function, and the line test's output runs from the line
 # sum to the accumulate enable's loads. Every base net is left alone, and so is every base cell but the
@@ -401,6 +344,87 @@ estimate_parasitics -placement
 repair_design
 eco_legalize
 eco_base_untouched 0
+
+# Clock leaves of the exponent flip-flops
+# The legalizer spreads the new flip-flops over the crowded rows around their leaf: on the CTRL register's leaf
+# they put 14 clock pins over the clock slew limit (runs/eco_02: 240.7 ps), and one leaf buffer of their own at
+# their middle still left 212 ps on 6 pins, with one flip-flop 270 um away (runs/eco_03, first run). They take
+# leaf buffers of their own, of the leaf driver's master and driven from the same branch net as that leaf, one
+# for each group of flip-flops within 60 um of the group's first, at the group's middle, after the new cells'
+# last legalization. Their insertion delay then stays that of the leaf's siblings.
+set exp_flops [lrange $flops 0 5]
+set leaf_net [[[lindex $exp_flops 0] findITerm CLK] getNet]
+set leaf_driver NULL
+foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+    }
+}
+if {$leaf_driver eq "NULL"} {
+    flow_fail "eco: the clock leaf [$leaf_net getName] has no driver"
+}
+set branch_net NULL
+foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        set branch_net [$iterm getNet]
+    }
+}
+if {$branch_net eq "NULL"} {
+    flow_fail "eco: the clock leaf driver [$leaf_driver getName] has no input net"
+}
+set leaf_master [$leaf_driver getMaster]
+set group_reach [flow_dbu 60.0]
+set groups {}
+foreach flop $exp_flops {
+    lassign [$flop getLocation] x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex [lindex $groups $index] 0] first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $group_reach} {
+            set group [lindex $groups $index]
+            lappend group [list $x $y $flop]
+            lset groups $index $group
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        lappend groups [list [list $x $y $flop]]
+    }
+}
+set index 0
+foreach group $groups {
+    set exp_leaf [odb::dbInst_create $block $leaf_master clk_eco_bright_exp_$index]
+    set exp_net [odb::dbNet_create $block clk_eco_bright_exp_${index}_net]
+    $exp_net setSigType CLOCK
+    foreach mterm [$leaf_master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            [$exp_leaf findITerm [$mterm getName]] connect $branch_net
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            [$exp_leaf findITerm [$mterm getName]] connect $exp_net
+        }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+        lassign $member x y flop
+        set clk_pin [$flop findITerm CLK]
+        $clk_pin disconnect
+        $clk_pin connect $exp_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $exp_leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $exp_leaf setPlacementStatus PLACED
+    puts "eco: exponent flip-flop leaf [$exp_leaf getName] ([$leaf_master getName]) for [llength $group] flip-flops"
+    incr index
+}
+global_connect
+eco_legalize
+puts "eco: exponent flip-flops on $index leaves of their own from [$branch_net getName], beside [$leaf_driver getName]"
 
 set added {}
 set touched [dict create]
