@@ -13,8 +13,8 @@ bright-target rule is `are_eco`.
 
 Each figure names the run and the commit that made it. The block is not signed off. The base revision's figures
 come from the new floorplan's first final layout and its sign-off run (runs/route_09: stages of a6cf0d8 to the
-antenna repair, e79a452 after it), which ended SIGNOFF OPEN, and the ECO revision's from the ECO script of d3cfbd9
-on that base (runs/eco_02), also SIGNOFF OPEN. The picture shows met1 to met5 of the base layout's GDS.
+antenna repair, e79a452 after it), which ended SIGNOFF OPEN, and the ECO revision's from the ECO script of 800e625
+on that base (runs/eco_03), also SIGNOFF OPEN. The picture shows met1 to met5 of the base layout's GDS.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -32,11 +32,11 @@ on that base (runs/eco_02), also SIGNOFF OPEN. The picture shows met1 to met5 of
 | Slew, capacitance | the kit's and the SDC's limits | 5,688 pins over the slew limit and 74 over capacitance at ss (miss) | sign-off run of runs/route_09 |
 | Static IR drop per rail | 3% | 0.75% VDD, 0.77% VSS (estimate: SRAMs at 5 mW each), 117.0 mW | sign-off run of runs/route_09 |
 | DRC, LVS | clean | 5,506 DRC violations, 459 shorts; no wire touches the SRAM masters (miss) | sign-off run of runs/route_09 |
-| ECO `are_eco`: cells added or moved | at most 250 | 194 added, none moved | sign-off run of runs/eco_02 |
-| ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen, equiv, rtl) | sign-off run of runs/eco_02 |
-| ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants | sign-off run of runs/eco_02 |
-| ECO `are_eco`: setup, hold | as the base | -2.755 ns (252 endpoints) on the base's path, -0.037 ns hold at ff_n40C_1v95 on 3 scan inputs (miss) | sign-off run of runs/eco_02 |
-| ECO `are_eco`: routing, DRC, LVS, antennas, clocks | clean | 17,563 routing violations, 7,093 DRC violations, 421 shorts and 2 wires at an SRAM edge, 73 antenna nets; clock slew 240.7 ps on 14 of the change's flip-flops (miss) | sign-off run of runs/eco_02 |
+| ECO `are_eco`: cells added or moved | at most 250 | 198 added, none moved | sign-off run of runs/eco_03 |
+| ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen, equiv, rtl) | sign-off run of runs/eco_03 |
+| ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants | sign-off run of runs/eco_03 |
+| ECO `are_eco`: setup, hold | as the base | -2.763 ns (255 endpoints) on the base's path, -0.069 ns hold at ff_n40C_1v95 on 5 scan inputs (miss) | sign-off run of runs/eco_03 |
+| ECO `are_eco`: routing, DRC, LVS, antennas, clocks | clean | 17,697 routing violations, 7,181 DRC violations, 423 shorts and 2 wires at an SRAM edge, 72 antenna nets, port register skew 0.554 ns (miss); clock slew passes with the change's own leaf buffers (240.7 ps in runs/eco_02) | sign-off run of runs/eco_03 |
 
 What is not met stands in `signoff/pending` with its figure and cause. The first floorplan put the working banks'
 write faces on the edge channels and kept the channels free, so its logic areas reached 77% after repair, its
