@@ -11,8 +11,10 @@ specified in the specification and the interface document.
 Neither revision is signed off. The base's detailed route is not finished, so its GDS still has DRC violations
 and shorts, and setup at ss_100C_1v60 misses (see Status). The base's figures below come from the final layout of
 the current floorplan and its sign-off run (runs/route_09), and its hand-off views are written from that
-database. The figures of ``are_eco`` are those of runs/eco_02, built on that base, where they are marked so;
-those marked runs/eco_01 were built on the first floorplan. Each figure names the run that
+database. The sign-off figures of ``are_eco`` are those of runs/eco_03, built on that base by the current ECO
+script; its hand-off views and own checks are those of runs/eco_02, the same change on the same base before the
+exponent flip-flops got leaf buffers of their own, where they are marked so; those marked runs/eco_01 were built
+on the first floorplan. Each figure names the run that
 gave it, so that it can be replaced when the block is rebuilt.
 
 Outline and pins
@@ -276,7 +278,7 @@ crosses a clock domain.
 
 The base's lengths are those of the runs/route_09 layout, whose chains were stitched on the placement of
 runs/route_08. They are the same as on the first floorplan (runs/route_05). The ECO revision's lengths are those of
-runs/eco_02, built on the runs/route_09 base, whose seven new flip-flops all joined chain 2 (696 flip-flops), as
+runs/eco_02 and runs/eco_03, built on the runs/route_09 base, whose seven new flip-flops all joined chain 2 (696 flip-flops), as
 they did on the first floorplan (runs/eco_01). The chains are stitched by location after global placement (``flow/are/scan_stitch.tcl``). Each clock's
 flip-flops are ordered along a space-filling curve over the core and cut into chains of equal length, each starting
 at the end nearest its ``scan_in`` pin.
@@ -306,10 +308,10 @@ by ``make eco-views``. The bright-target revision document describes how the cha
      - the bright-target exponent, reset to 0, which turns the rule off
    * - Cells
      - the base
-     - the base and 194 more, none moved (runs/eco_02)
+     - the base and 198 more, none moved (runs/eco_03)
    * - Scan chain 2
      - 689 flip-flops (runs/route_09)
-     - 696 flip-flops (runs/eco_02)
+     - 696 flip-flops (runs/eco_03)
    * - LEF, SDC of each mode
      - the same files
      - the same files
@@ -424,7 +426,8 @@ Clocks), and its floorplan, scan and four-state checks pass. The hand-off timing
 -2.680 ns over 191 endpoints at ss_100C_1v60 and no hold miss (hand-off views of runs/route_09). The command's
 figures above are the ones that sign-off judges.
 
-The ECO revision ends ``SIGNOFF OPEN`` on the new base with the base's seven open checks: setup -2.755 ns at
-ss_100C_1v60 at 252 endpoints, hold -0.037 ns at ff_n40C_1v95, 7,093 DRC violations, 421 shorts and two wires at
-an SRAM edge, 73 nets over an antenna rule, and 240.7 ps of clock slew at tt_025C_1v80 on 14 clock pins of its
-new flip-flops (runs/eco_02). On the first floorplan it read -4.398 ns, 10,984 and 434 (runs/eco_01).
+The ECO revision ends ``SIGNOFF OPEN`` on the new base with the base's seven open checks: setup -2.763 ns at
+ss_100C_1v60 at 255 endpoints, hold -0.069 ns at ff_n40C_1v95, 7,181 DRC violations, 423 shorts and two wires at
+an SRAM edge, 72 nets over an antenna rule, and the base's port register skew (runs/eco_03). Its new flip-flops'
+clock slew passes with their own leaf buffers; on their neighbour's leaf it read 240.7 ps on 14 clock pins
+(runs/eco_02). On the first floorplan it read -4.398 ns, 10,984 and 434 (runs/eco_01).
