@@ -80,7 +80,7 @@ floorplan's base, as it did in ``make signoff`` of d3cfbd9 on the first one (run
 
 Both equivalence checks hold ``scan_en`` and ``scan_mode`` at 0. The scan path is checked instead by
 ``make check-scan``, which shifts through all eight chains of the ECO's final netlist; it passed on the databases
-of runs/eco_01 and runs/eco_02 and was not run on that of runs/eco_03.
+of runs/eco_01, runs/eco_02 and runs/eco_03.
 
 Added cells
 ===========

@@ -11,9 +11,9 @@ specified in the specification and the interface document.
 Neither revision is signed off. The base's detailed route is not finished, so its GDS still has DRC violations
 and shorts, and setup at ss_100C_1v60 misses (see Status). The base's figures below come from the final layout of
 the current floorplan and its sign-off run (runs/route_09), and its hand-off views are written from that
-database. The sign-off figures of ``are_eco`` are those of runs/eco_03, built on that base by the current ECO
-script; its hand-off views and own checks are those of runs/eco_02, the same change on the same base before the
-exponent flip-flops got leaf buffers of their own, where they are marked so; those marked runs/eco_01 were built
+database. The figures of ``are_eco`` are those of runs/eco_03, built on that base by the current ECO script, and
+its hand-off views were written from that database; figures marked runs/eco_02 come from the same change on the
+same base before the exponent flip-flops got leaf buffers of their own, and those marked runs/eco_01 were built
 on the first floorplan. Each figure names the run that
 gave it, so that it can be replaced when the block is rebuilt.
 
@@ -110,8 +110,8 @@ The specification limits the insertion delay to every clock pin, SRAM clock pins
 skew to 0.6 ns. ``make check-clock-tree`` measures both on the final database with the hand-off SPEF of each
 corner, counting the rising edge from the ``clk`` pin to every flip-flop and every SRAM clock pin. On the
 runs/route_09 layout it gives 3.795 ns of insertion and 0.992 ns of skew at ss_100C_1v60, over both limits, 2.084
-and 0.533 ns at tt_025C_1v80 and 1.349 and 0.326 ns at ff_n40C_1v95; the ECO revision gives 3.803 and 1.000 ns at
-ss_100C_1v60 (runs/eco_02). The figures below are the sign-off command's clock arrivals on the base layout
+and 0.533 ns at tt_025C_1v80 and 1.349 and 0.326 ns at ff_n40C_1v95; the ECO revision gives 3.919 and 1.116 ns at
+ss_100C_1v60 and 0.617 ns of skew at tt_025C_1v80 (runs/eco_03). The figures below are the sign-off command's clock arrivals on the base layout
 (runs/route_09). They cover the clock pins of the 4,824 flip-flops on ``clk`` and leave out the sixteen SRAM clock
 pins.
 
@@ -287,7 +287,7 @@ at the end nearest its ``scan_in`` pin.
 revision, ``build/are_eco/scan_chains.txt``. Each line gives the chain, its clock, its length and its flip-flops
 from ``scan_in`` to ``scan_out``. ``make check-scan`` simulates a shift through every chain of the final netlist.
 It passed on both revisions of the first floorplan (runs/route_05, runs/eco_01) and on both of the new one
-(runs/route_09, runs/eco_02). The SRAMs are outside the chains, and they have no built-in self-test. Capture, with
+(runs/route_09, runs/eco_02, runs/eco_03). The SRAMs are outside the chains, and they have no built-in self-test. Capture, with
 ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the constraints and has not been timed on its own, and no
 test patterns come with the block.
 

@@ -74,5 +74,14 @@ The command wrote the ``are_eco`` rows of runs/signoff.csv.
      - 117.1 mW
 
 The hold miss on the register file's read data scan input grew by 32 ps; like the rest of the open classes it
-sits on the base's unfinished route and the nets routed again in it. The hand-off views and the revision's own
-checks were not run on this database.
+sits on the base's unfinished route and the nets routed again in it.
+
+The hand-off views were then written from this database (``make eco-views`` in the scratch checkout, with the
+base's and the ECO's final files held by ``make -o``), and the revision's own checks ran on it one by one with the
+arguments of ``make signoff-own-eco``. The scan shift through all eight chains (chain 2: 696 flip-flops) and the
+four-state simulation pass. The clock tree check misses: at ss_100C_1v60 3.919 ns of insertion at
+``u_corr/sum2[37]_reg`` and 1.116 ns of skew (runs/eco_02: 3.803 and 1.000 ns), at tt_025C_1v80 0.617 ns of skew
+(0.549 ns), and at ff_n40C_1v95 it is within (1.392 and 0.369 ns). The flip-flop at the late end is a base
+register; the arrivals come from the hand-off SPEF of the unfinished route, 283 of whose drivers have no
+parasitics. The hand-off timing reads -2.755 ns at ss_100C_1v60 over 252 endpoints and -0.049 ns of hold at
+ff_n40C_1v95.
