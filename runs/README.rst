@@ -307,3 +307,43 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 13 after the tree, 13 after the repair
      - 19,555 router markers after round 4; 14,203 routing and 4,386 GDS violations by the command, 354 shorts
      - logic rows 69.5% after the global route stage, 502,730 um2 of cells with taps
+   * - route_11, trials t1, t2, t3
+     - 8f3e40d with c3afef0's port buffers and channel densities of 30, 50 and 40% (edges 0%; t3 with met1 0.5
+       and met2 0.4 adjustments), 5 threads
+     - global route after the tree
+     - -1.95, -3.47 at global route before its repair
+     - -366.23, -526.78
+     - -
+     - 2,812, 5,842, 8,980 (stopped over the stage's limit)
+     - -
+     - logic rows 70.7, 69.1, 69.8% after the tree
+   * - route_11, spread
+     - c3afef0 with a global placement overflow of 0.05 and a second global placement after the placement
+       repair, 7 threads
+     - global route after the tree
+     - -1.57 after the tree and its repair; -5.50 at global route
+     - -238.11 at global route
+     - -
+     - 24 after the tree
+     - -
+     - 24 bins of 50 um over 80% after the tree (36 without the spread)
+   * - eco_03
+     - 800e625's ECO script on route_09's base, 8 threads
+     - ECO, GDS, the sign-off command (SIGNOFF OPEN), hand-off views and own checks
+     - -2.763 (255 endpoints)
+     - -110.6
+     - -0.069 at ff_n40C_1v95
+     - -
+     - 17,697 routing and 7,181 GDS violations by the command, 423 shorts; clock slew met
+     - 198 cells added, none moved
+   * - route_12
+     - c3afef0 from route_08's placed database, 7 threads
+     - final layout, GDS and the sign-off command (SIGNOFF FAIL only on the pending row of the clocks check,
+       which passes); the layout of record
+     - -3.158 (52 endpoints); -1.51 at global route after its repair
+     - -26.23; -4.14 at global route
+     - -0.014 at tt_025C_1v80
+     - 13 after the tree, 553 after the repair
+     - 33,224 router markers after round 4, 41,991 after the antenna repair's round 1; 15,933 routing and 6,314
+       GDS violations by the command, 455 shorts
+     - 56,028 placed cells, 527,421 um2, 192 port buffers

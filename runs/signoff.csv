@@ -1,18 +1,18 @@
 name,figure,value
 are,bench_cycles_per_line,756
-are,cell_area_um2,521824
+are,cell_area_um2,527421
 are,core_area_um2,2.58498e+06
 are,die_area_um2,2.61827e+06
-are,excepted_endpoints,1966
+are,excepted_endpoints,1964
 are,exceptions,10
-are,hold_slack_ns,-0.005556
+are,hold_slack_ns,-0.013916
 are,max_delays_ns,12.5
 are,period_ns,12.5
-are,power_mw,117.006
-are,setup_slack_ns,-2.68717
+are,power_mw,117.361
+are,setup_slack_ns,-3.15837
 are,synth_cells,49392
-are,timed_endpoints,22331
-are,wire_length_um,2.93598e+06
+are,timed_endpoints,22330
+are,wire_length_um,2.9628e+06
 are_eco,bench_cycles_per_line,756
 are_eco,cell_area_um2,523673
 are_eco,core_area_um2,2.58498e+06

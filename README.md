@@ -7,31 +7,32 @@ spectrum, interpolates the drift between the looks and corrects the rate, for up
 flat block, `are`, on sky130hd at 80 MHz, with eight SRAM macros and registers on APB. The revision with the
 bright-target rule is `are_eco`.
 
-![layout](runs/route_09/layout.png)
+![layout](runs/route_12/layout.png)
 
 ## Targets and results
 
 Each figure names the run and the commit that made it. The block is not signed off. The base revision's figures
-come from the new floorplan's first final layout and its sign-off run (runs/route_09: stages of a6cf0d8 to the
-antenna repair, e79a452 after it), which ended SIGNOFF OPEN, and the ECO revision's from the ECO script of 800e625
-on that base (runs/eco_03), also SIGNOFF OPEN. The picture shows met1 to met5 of the base layout's GDS.
+come from the final layout of the flow of c3afef0, which puts a buffer at every port, and its sign-off run
+(runs/route_12), whose only failure beyond the pending rows was the row of the clocks check, which now passes;
+the ECO revision's come from the ECO script of 800e625 on route_09's base (runs/eco_03), SIGNOFF OPEN. The
+picture shows met1 to met5 of the base layout's GDS.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | at most 800 cycles a line | 756 | bench `workload` in the sign-off run of runs/route_09 |
-| Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 55,591 placed with 1,947 diodes | sign-off run of runs/route_09 |
-| RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants; with the draw's seed 2, 27 of 30 and 16 of 20 (bars 26 and 14) | sign-off run of runs/route_09; seed 2 by the commands of doc/verification.rst at 0219e73 |
-| Gate-level bench, equivalence | pass | pass on the final netlist | sign-off run of runs/route_09 |
-| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -2.687 ns, 188 endpoints, TNS -47.72 ns, with parasitics extracted from the unfinished route (miss); -0.73 ns at global route after the stage's repair (runs/route_08) | sign-off run of runs/route_09 |
-| Hold at every corner | >= 0 | -0.006 ns at tt_025C_1v80 and -0.004 ns at ff_n40C_1v95, one scan input (miss) | sign-off run of runs/route_09 |
+| Throughput | at most 800 cycles a line | 756 | bench `workload` in the sign-off run of runs/route_12 |
+| Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 56,028 placed with 1,937 diodes | sign-off run of runs/route_12 |
+| RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants; with the draw's seed 2, 27 of 30 and 16 of 20 (bars 26 and 14) | sign-off run of runs/route_12; seed 2 by the commands of doc/verification.rst at 0219e73 |
+| Gate-level bench, equivalence | pass | pass on the final netlist | sign-off run of runs/route_12 |
+| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -3.158 ns, 52 endpoints, TNS -26.23 ns, with parasitics extracted from the unfinished route (miss); -1.51 ns at global route after the stage's repair | sign-off run of runs/route_12 |
+| Hold at every corner | >= 0 | -0.014 ns at tt_025C_1v80 and -0.003 ns at ff_n40C_1v95, bank 3's read address, 3 and 2 endpoints (miss) | sign-off run of runs/route_12 |
 | Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.795 ns and 0.992 ns at ss with the hand-off SPEF of the final layout (miss); 2.084 and 0.533 ns at tt, 1.349 and 0.326 ns at ff | `make signoff-own` on the final layout of runs/route_09 |
-| Port register skew | 0.5 ns | 0.543 ns at ss, 9 of 140 port registers (miss) | sign-off run of runs/route_09 |
+| Port register skew | 0.5 ns | 0.457 ns at ss (pass; the clocks check passes) | sign-off run of runs/route_12 |
 | Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,271 um2) | floorplan check of 71c024d, runs/route_07 |
-| Routing on met1 to met5 | no overflow, clean | 236 global-route overflow after the global route stage's repair; 27,694 router markers after round 4, 36,147 after the antenna repair's round 1; 15,259 violations by the command (miss) | runs/route_08; sign-off run of runs/route_09 |
-| Antennas | none | 63 nets after 1,947 diodes, 770 before (miss) | sign-off run of runs/route_09 |
-| Slew, capacitance | the kit's and the SDC's limits | 5,688 pins over the slew limit and 74 over capacitance at ss (miss) | sign-off run of runs/route_09 |
-| Static IR drop per rail | 3% | 0.75% VDD, 0.77% VSS (estimate: SRAMs at 5 mW each), 117.0 mW | sign-off run of runs/route_09 |
-| DRC, LVS | clean | 5,506 DRC violations, 459 shorts; no wire touches the SRAM masters (miss) | sign-off run of runs/route_09 |
+| Routing on met1 to met5 | no overflow, clean | 553 global-route overflow after the global route stage's repair; 33,224 router markers after round 4, 41,991 after the antenna repair's round 1; 15,933 violations by the command (miss) | runs/route_12 and its sign-off run |
+| Antennas | none | 52 nets after 1,937 diodes, 734 before (miss) | sign-off run of runs/route_12 |
+| Slew, capacitance, port buffers | the kit's and the SDC's limits; a buffer at each switching port | 5,501 pins over the slew limit and 55 over capacitance at ss (miss); every port buffered (29 without in runs/route_09) | sign-off run of runs/route_12 |
+| Static IR drop per rail | 3% | 0.75% VDD, 0.76% VSS (estimate: SRAMs at 5 mW each), 117.4 mW | sign-off run of runs/route_12 |
+| DRC, LVS | clean | 6,314 DRC violations, 455 shorts; no wire touches the SRAM masters (miss) | sign-off run of runs/route_12 |
 | ECO `are_eco`: cells added or moved | at most 250 | 198 added, none moved | sign-off run of runs/eco_03 |
 | ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen, equiv, rtl) | sign-off run of runs/eco_03 |
 | ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants | sign-off run of runs/eco_03 |
@@ -67,7 +68,24 @@ held to 0.75 ns by the flow's run-time views (runs/route_10, DR-33) added about 
 logic rows at 69.5% instead of 73.4%, overflowed the global route after its repair on 13 edges instead of 236,
 and lowered the command's routing and DRC counts to 14,203 and 4,386. Its setup fell to -4.535 ns, its hold to
 -0.088 ns, and 523 outputs went over their capacitance limit, since weak drivers were left on nets that the
-routed wires then loaded, so the flow keeps 0.75 ns and runs/route_09 stays the layout of record.
+routed wires then loaded, so the flow keeps 0.75 ns.
+
+The router's markers on runs/route_09 follow the density of the rows: 59 bins of 50 um at 80% and more hold 9,103
+of its 17,820 markers, most of them at the spine's north end under the APB pins. Opening only the channels between
+macros to 30, 50 or 40% (edge strips closed) lowered the logic rows by 2.7 to 4.3 points, but the global route's
+demand grew by 15 to 23% and its overflow to 2,812 and more; a second global placement after the placement
+repair lowered the bins over 80% from 36 to 24 but lost 1.9 ns of setup (runs/route_11, DR-34). Neither was
+kept. With the slew limit of runs/route_10, these are the three attempts on the rows' density, and routing stays
+open on it.
+
+The tree stage now puts a buffer at every switching port (192 buffers), which the command's electrical check
+asks for (29 ports without one in runs/route_09). On that flow's final layout (runs/route_12), the layout of
+record, the port buffers pass and so does the clocks check (port register skew 0.457 ns at ss against 0.543 ns),
+and antennas, slew and capacitance fall (52, 5,501 and 55 against 63, 5,688 and 74), while the route left about
+a fifth more router markers after its rounds (33,224 against 27,694), the command counts 15,933 routing and
+6,314 DRC violations (15,259 and 5,506), and the worst setup path is 0.47 ns worse (-3.158 ns) at fewer endpoints
+(52 against 188). The ECO script gives the exponent flip-flops leaf buffers of their own, which cleared the
+change's clock slew miss (runs/eco_03).
 
 The hand-off views (`make views`, `make eco-views`) now also hold the final database, the timing of each mode and
 corner, the IR drop of each rail and the global route's usage by layer, with maps. The integration notes
