@@ -104,5 +104,13 @@ failing endpoints and the total fell. ``layout.png`` shows met1 to met5 of the G
 worst setup and hold path of each mode and corner from the command's reports (the hold lines include the output
 ports' paths, which the command's slack items count apart).
 
+The hand-off views were written from this layout (``make views``) and the project's own checks ran on it
+(``make signoff-own``): the floorplan, scan shift and four-state checks and their planted-fault runs pass. The
+clock tree check misses at ss_100C_1v60 with 3.761 ns of insertion at ``u_peak/res_data[29]_reg`` and 0.955 ns of
+skew from the dechirp's lane-0 sample registers (runs/route_09: 3.795 and 0.992 ns), and is within at
+tt_025C_1v80 (2.044 and 0.489 ns) and ff_n40C_1v95 (1.293 and 0.281 ns). The hand-off IR report (toggle rate 0.1)
+reads 4.41% on VDD and 4.75% on VSS, and the hand-off congestion session's global route 50.44% usage with 465
+overflow.
+
 This layout closes one class more than runs/route_09 (clocks) and one item of another (port buffers), is the one
 that the committed flow builds, and is the layout of record from here on.

@@ -25,7 +25,7 @@ picture shows met1 to met5 of the base layout's GDS.
 | Gate-level bench, equivalence | pass | pass on the final netlist | sign-off run of runs/route_12 |
 | Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -3.158 ns, 52 endpoints, TNS -26.23 ns, with parasitics extracted from the unfinished route (miss); -1.51 ns at global route after the stage's repair | sign-off run of runs/route_12 |
 | Hold at every corner | >= 0 | -0.014 ns at tt_025C_1v80 and -0.003 ns at ff_n40C_1v95, bank 3's read address, 3 and 2 endpoints (miss) | sign-off run of runs/route_12 |
-| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.795 ns and 0.992 ns at ss with the hand-off SPEF of the final layout (miss); 2.084 and 0.533 ns at tt, 1.349 and 0.326 ns at ff | `make signoff-own` on the final layout of runs/route_09 |
+| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.761 ns and 0.955 ns at ss with the hand-off SPEF of the final layout (miss); 2.044 and 0.489 ns at tt, 1.293 and 0.281 ns at ff | `make signoff-own` on the final layout of runs/route_12 |
 | Port register skew | 0.5 ns | 0.457 ns at ss (pass; the clocks check passes) | sign-off run of runs/route_12 |
 | Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,271 um2) | floorplan check of 71c024d, runs/route_07 |
 | Routing on met1 to met5 | no overflow, clean | 553 global-route overflow after the global route stage's repair; 33,224 router markers after round 4, 41,991 after the antenna repair's round 1; 15,933 violations by the command (miss) | runs/route_12 and its sign-off run |
