@@ -9,10 +9,12 @@ name the cell ``are``, so a chip instantiates exactly one of them. The function,
 specified in the specification and the interface document.
 
 Neither revision is signed off. The base's detailed route is not finished, so its GDS still has DRC violations
-and shorts, and setup at ss_100C_1v60 misses (see Status). The base's figures below come from the final layout of
-the current floorplan and its sign-off run (runs/route_09), and its hand-off views are written from that
-database. The figures of ``are_eco`` are those of runs/eco_03, built on that base by the current ECO script, and
-its hand-off views were written from that database; figures marked runs/eco_02 come from the same change on the
+and shorts, and setup at ss_100C_1v60 misses (see Status). The base's figures below come from the layout of
+record, the final layout of the current floorplan with a buffer at the signal ports, and its sign-off run
+(runs/route_12), and its hand-off views are written from that database. It has the floorplan, pins, grid,
+placement, clock tree and scan chains of runs/route_09, which had no port buffers. The figures of ``are_eco`` are
+those of runs/eco_03, built on the runs/route_09 base by the current ECO script, and its hand-off views were written
+from that database; figures marked runs/eco_02 come from the same change on the
 same base before the exponent flip-flops got leaf buffers of their own, and those marked runs/eco_01 were built
 on the first floorplan. Each figure names the run that
 gave it, so that it can be replaced when the block is rebuilt.
@@ -21,10 +23,10 @@ Outline and pins
 ================
 
 The abstract LEF gives the block as 1,909.92 x 1,370.88 um, with its origin at the southwest corner, around a
-core of 1,900.72 x 1,360.0 um (runs/route_09). It obstructs the wells and every layer from li1 to met5 over the
+core of 1,900.72 x 1,360.0 um (runs/route_12). It obstructs the wells and every layer from li1 to met5 over the
 whole outline, so no chip wiring may cross the block. The 204 signal pins lie on the edges, on met3 at the west
 and east and on met2 at the north and south. A met3 pin is 0.8 x 0.3 um and a met2 pin 0.14 x 0.485 um, except
-``clk`` at 0.28 x 1.0 um. The table gives the hand-off LEF of the runs/route_09 layout.
+``clk`` at 0.28 x 1.0 um. The table gives the hand-off LEF of the runs/route_12 layout.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +79,7 @@ The supply pins are the ends of the grid's met5 horizontal straps. Each rail has
 pairs with the other rail's: two pairs over each macro row and one in each channel between the rows. VDD lies at
 y = 136.48, 335.23, 457.48, 584.50, 792.77, 922.40, 1,047.28 and 1,246.03 um (strap centres), and each VSS strap
 12 um below its VDD partner. Every strap runs across the whole block, and the chip's grid joins at its ends on the
-west and east edges, 16 points per rail (hand-off LEF of runs/route_09). Inside, met4 vertical straps and met1
+west and east edges, 16 points per rail (hand-off LEF of runs/route_12). Inside, met4 vertical straps and met1
 rails complete the grid, and every SRAM is strapped from met5. The specification derives the widths and pitches
 from the 3% budget (Floorplan, Power grid).
 
@@ -86,12 +88,12 @@ top of its Liberty power, so every figure of it is an estimate (see Estimates). 
 analyses give different figures, because they assume different activity. Both are at tt_025C_1v80 (1.80 V)
 against the specification's 3%.
 
-- The sign-off command's IR check uses the activity of the bench's workload run, 117.0 mW in all. It gives 0.75%
-  on VDD (13.5 mV) and 0.77% on VSS (13.8 mV), with the worst points in the south edge channel near x = 840 to
-  852 um (runs/route_09). Sign-off judges this figure.
+- The sign-off command's IR check uses the activity of the bench's workload run, 117.4 mW in all. It gives 0.75%
+  on VDD (13.5 mV) and 0.76% on VSS (13.8 mV), with the worst points in the south edge channel near x = 840 to
+  852 um (runs/route_12). Sign-off judges this figure.
 - The hand-off report ``ir.txt`` applies a toggle rate of 0.1 a cycle at every input, propagated by the timer
-  without a workload, which is several times the workload's activity and gives 531.0 mW. It gives 4.39% on VDD
-  (79.1 mV) and 4.72% on VSS (85.0 mV), over the limit (hand-off views of runs/route_09). It shows how the drop
+  without a workload, which is several times the workload's activity and gives 534.7 mW. It gives 4.41% on VDD
+  (79.4 mV) and 4.75% on VSS (85.5 mV), over the limit (hand-off views of runs/route_12). It shows how the drop
   grows under a busier use than the workload's, and is pessimistic for the block's own work.
 
 The drop at the slow corner, for which the specification sized the grid, has not been computed on this layout.
@@ -109,11 +111,11 @@ sit below the APB pins.
 The specification limits the insertion delay to every clock pin, SRAM clock pins included, to 3.5 ns and the
 skew to 0.6 ns. ``make check-clock-tree`` measures both on the final database with the hand-off SPEF of each
 corner, counting the rising edge from the ``clk`` pin to every flip-flop and every SRAM clock pin. On the
-runs/route_09 layout it gives 3.795 ns of insertion and 0.992 ns of skew at ss_100C_1v60, over both limits, 2.084
-and 0.533 ns at tt_025C_1v80 and 1.349 and 0.326 ns at ff_n40C_1v95; the ECO revision gives 3.919 and 1.116 ns at
-ss_100C_1v60 and 0.617 ns of skew at tt_025C_1v80 (runs/eco_03). The figures below are the sign-off command's clock arrivals on the base layout
-(runs/route_09). They cover the clock pins of the 4,824 flip-flops on ``clk`` and leave out the sixteen SRAM clock
-pins.
+runs/route_12 layout it gives 3.761 ns of insertion and 0.955 ns of skew at ss_100C_1v60, over both limits, 2.044
+and 0.489 ns at tt_025C_1v80 and 1.293 and 0.281 ns at ff_n40C_1v95. The ECO revision gives 3.919 and 1.116 ns at
+ss_100C_1v60 and 0.617 ns of skew at tt_025C_1v80 (runs/eco_03). The figures below are the sign-off command's
+clock arrivals on the base layout (runs/route_12), as its timing sessions of each corner list them. They cover the
+clock pins of the 4,824 flip-flops on ``clk`` and leave out the sixteen SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -124,20 +126,20 @@ pins.
      - Latest flip-flop, the insertion delay (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 2.670
-     - 3.232
-     - 3.654
-     - 0.984
+     - 2.672
+     - 3.149
+     - 3.606
+     - 0.934
    * - tt_025C_1v80
-     - 1.477
-     - 1.787
-     - 2.019
-     - 0.542
+     - 1.475
+     - 1.743
+     - 1.965
+     - 0.490
    * - ff_n40C_1v95
-     - 0.974
-     - 1.157
-     - 1.313
-     - 0.338
+     - 0.958
+     - 1.131
+     - 1.242
+     - 0.284
    * - Limit of the specification
      -
      -
@@ -145,18 +147,18 @@ pins.
      - 0.6
 
 At the slow corner the flip-flops alone miss both limits, from ``u_dechirp/lanes[0].sample1[2]_reg`` (earliest)
-to ``u_peak/product[84]_reg`` (latest), so the block does not yet match the azimuth compressor. At the typical and
-fast corners the flip-flops meet both limits. The SRAM clock pins can only widen the spread, and their arrivals
-are not measured. With wires estimated from the placement, the tree had 2.543 to 2.820 ns of insertion and 0.277
+to ``u_peak/res_data[29]_reg`` (latest), so the block does not yet match the azimuth compressor. At the typical and
+fast corners the flip-flops meet both limits. The SRAM clock pins can only widen the spread, and the command does
+not list their arrivals. With wires estimated from the placement, the tree had 2.543 to 2.820 ns of insertion and 0.277
 ns of skew at ss_100C_1v60 (runs/route_08). How much of the difference the unfinished route's detours cause has
 not been analysed.
 
 The Liberty of each corner also carries the block's shortest and longest clock path as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, which chip-level timing uses for the block's
-latency. For the rising edge they are 2.547 and 3.492 ns at ss_100C_1v60, 1.411 and 1.919 ns at tt_025C_1v80,
-and 0.930 and 1.241 ns at ff_n40C_1v95 (hand-off Liberty of runs/route_09). The command's figures in the table
-are about 5% higher at every corner, which matches the late derate of setup analysis, so the arcs appear to carry
-no derate. Chip-level timing should apply its own derate to them.
+latency. For the rising edge they are 2.550 and 3.460 ns at ss_100C_1v60, 1.415 and 1.881 ns at tt_025C_1v80,
+and 0.920 and 1.187 ns at ff_n40C_1v95 (hand-off Liberty of runs/route_12). The command's figures in the table
+are 4 to 5% higher at every corner, close to the 5% late derate of setup analysis, so the arcs appear to carry no
+derate. Chip-level timing should apply its own derate to them.
 
 Resets
 ======
@@ -191,7 +193,8 @@ The modes are ``func`` and ``shift``. In ``func``, ``clk`` runs at 80 MHz (12.5 
 asynchronous to each other. In ``shift`` both run at 20 MHz (50 ns). The budget of a port is the chip's share of
 the period. An input may reach the pin that long after the clock edge, and an output must be at the pin that long
 before the next edge. The minimum delays are zero. The constraints take every input as driven by a ``buf_4`` of the
-kit and every output as loaded with 10 fF (25 fF on the APB outputs).
+kit and every output as loaded with 10 fF (25 fF on the APB outputs). Inside the block each port that reaches logic
+meets a buffer or a delay cell, and each clock port the first buffer of its tree (runs/route_12).
 
 .. list-table::
    :header-rows: 1
@@ -234,15 +237,15 @@ kit and every output as loaded with 10 fF (25 fF on the APB outputs).
      - the same
 
 The scan ports and the shift budgets are 20% of the period of their clock. The hand-off SDC measures every budget
-from the clock at one register near the mean arrival of its clock (``u_dechirp/lane_phase[0][29]_reg`` for ``clk``
-and ``u_apb/hold_wdata[22]_reg`` for ``pclk`` in the views of runs/route_09), so the budgets start from the clock
+from the clock at one register near the mean arrival of its clock (``u_dechirp/lane_phase[0][31]_reg`` for ``clk``
+and ``u_apb/hold_wdata[22]_reg`` for ``pclk`` in the views of runs/route_12), so the budgets start from the clock
 as it arrives inside the block, not at its pin.
 
-On the runs/route_09 layout the ``clk`` registers on port paths lie within 0.543 ns of the mean arrival at
-ss_100C_1v60, 0.302 ns at tt_025C_1v80 and 0.179 ns at ff_n40C_1v95. The slow corner misses the sign-off command's
-0.5 ns on 9 of the 140 registers, the earliest being the input buffer's address registers
-(``u_inbuf/ram_p0_addr[2]_reg`` at 2.689 ns against the mean of 3.232 ns). The 81 ``pclk`` port registers lie
-within 0.030 ns at every corner.
+On the runs/route_12 layout the ``clk`` registers on port paths lie within 0.457 ns of the mean arrival at
+ss_100C_1v60, 0.250 ns at tt_025C_1v80 and 0.161 ns at ff_n40C_1v95, so all 140 meet the sign-off command's 0.5 ns.
+The farthest at the slow corner is ``u_peak/res_data[29]_reg``, at 3.606 ns against the mean of 3.149 ns. The 81
+``pclk`` port registers lie within 0.109 ns of their mean at ss_100C_1v60, 0.082 ns at tt_025C_1v80 and 0.059 ns
+at ff_n40C_1v95.
 
 Test mode and scan chains
 =========================
@@ -276,7 +279,7 @@ crosses a clock domain.
      - 89
      - 89
 
-The base's lengths are those of the runs/route_09 layout, whose chains were stitched on the placement of
+The base's lengths are those of the runs/route_12 layout, whose chains were stitched on the placement of
 runs/route_08. They are the same as on the first floorplan (runs/route_05). The ECO revision's lengths are those of
 runs/eco_02 and runs/eco_03, built on the runs/route_09 base, whose seven new flip-flops all joined chain 2 (696 flip-flops), as
 they did on the first floorplan (runs/eco_01). The chains are stitched by location after global placement (``flow/are/scan_stitch.tcl``). Each clock's
@@ -287,7 +290,7 @@ at the end nearest its ``scan_in`` pin.
 revision, ``build/are_eco/scan_chains.txt``. Each line gives the chain, its clock, its length and its flip-flops
 from ``scan_in`` to ``scan_out``. ``make check-scan`` simulates a shift through every chain of the final netlist.
 It passed on both revisions of the first floorplan (runs/route_05, runs/eco_01) and on both of the new one
-(runs/route_09, runs/eco_02, runs/eco_03). The SRAMs are outside the chains, and they have no built-in self-test. Capture, with
+(runs/route_12, runs/eco_02, runs/eco_03). The SRAMs are outside the chains, and they have no built-in self-test. Capture, with
 ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the constraints and has not been timed on its own, and no
 test patterns come with the block.
 
@@ -310,7 +313,7 @@ by ``make eco-views``. The bright-target revision document describes how the cha
      - the base
      - the base and 198 more, none moved (runs/eco_03)
    * - Scan chain 2
-     - 689 flip-flops (runs/route_09)
+     - 689 flip-flops (runs/route_12)
      - 696 flip-flops (runs/eco_03)
    * - LEF, SDC of each mode
      - the same files
@@ -337,8 +340,8 @@ SRAM at the specification's 5 mW on top of its Liberty power. The following figu
 and are estimates:
 
 - every slack at ss_100C_1v60 and ff_n40C_1v95 on a path that starts or ends at an SRAM pin,
-- the power, 117.0 mW with the workload's activity (runs/route_09) and 531.0 mW with the toggle rate of the
-  hand-off IR report (hand-off views of runs/route_09),
+- the power, 117.4 mW with the workload's activity (runs/route_12) and 534.7 mW with the toggle rate of the
+  hand-off IR report (hand-off views of runs/route_12),
 - the static IR drop of both rails in both analyses (see Supplies),
 - the clock arrivals, insertion delay and skew at the slow and fast corners, which use the SRAM clock pins'
   typical capacitance.
@@ -389,45 +392,48 @@ corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes ``func`` 
 Status
 ======
 
-The sign-off command ends ``SIGNOFF OPEN`` on the base's final layout (runs/route_09). Of its checks, 22 pass,
+The sign-off command ended ``SIGNOFF FAIL`` on the base's final layout (runs/route_12). Of its checks, 21 pass,
 among them the bench, coverage and mutants, the gate-level bench, equivalence, crossings, constraints, placement,
-the macros, the grid, the power and the static IR drop. Routing, antennas, DRC, LVS, slack, clocks and the
-electrical checks are open, and each open class stands with its figure in ``signoff/pending``.
+the macros, the grid, the power and the static IR drop. The clocks check failed for one reason only. Every one of
+its measurements passed, the port register skew of ``clk`` among them (0.457 ns at ss_100C_1v60 against 0.5 ns),
+but ``signoff/pending`` still listed the check as open, and the command fails a pending row that covers no miss.
+That row has since been removed. Routing, antennas, DRC, LVS, slack and the electrical checks are open, and each
+stands with its figure in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Open check
-     - Figure on the base (runs/route_09)
+     - Figure on the base (runs/route_12)
    * - routing
-     - 15,259 violations by the command's count (3,898 met1 and 2,148 met2 spacing among them). The detailed
-       route stops after the route stage's rounds 0 to 4 (27,694 router markers) and the antenna repair's rounds 0
-       and 1 (36,147), mostly met1 and met2 shorts in logic rows at 73%.
+     - 15,933 violations by the command's count (4,558 met1 and 2,516 met2 spacing among them). The detailed
+       route stops after the route stage's rounds 0 to 4 (33,224 router markers) and the antenna repair's rounds 0
+       and 1 (41,991), mostly met1 and met2 shorts in the dense logic rows.
    * - antenna
-     - 63 nets over an antenna rule after 1,947 diodes, 770 before
+     - 52 nets over an antenna rule after 1,937 diodes, 734 before
    * - slack
-     - setup -2.687 ns at ss_100C_1v60 in ``func``, 188 endpoints, -47.72 ns in all, worst on the dechirp's lane-0
-       cosine path. Hold -0.006 ns at tt_025C_1v80 and -0.004 ns at ff_n40C_1v95 on one scan input
-       (``u_peak/wb_wr_data[4]_reg/SCD``), in both modes.
-   * - clocks
-     - port-register skew of ``clk`` 0.543 ns at ss_100C_1v60 against 0.5 ns, 9 of 140 registers
+     - setup -3.158 ns at ss_100C_1v60 in ``func``, 52 endpoints, -26.23 ns in all, worst on the dechirp's lane-0
+       cosine path. Hold -0.014 ns at tt_025C_1v80 (3 endpoints) and -0.003 ns at ff_n40C_1v95 (2 endpoints) on
+       working bank 3's read address, from ``u_xform/bank_p1_addr[25]_reg`` to ``u_bank3.u_ram/addr1[1]``, and
+       output hold -0.009 ns at ff_n40C_1v95 on ``prdata[18]``, in both modes.
    * - electrical
-     - 5,688 pins over the slew limit and 74 over the capacitance limit at ss_100C_1v60. 29 ports meet logic with
-       no buffer between (``in_valid``, ``irq`` and ``presetn`` among them).
+     - 5,501 pins over the slew limit and 55 over the capacitance limit at ss_100C_1v60. The worst slew is
+       3.403 ns in the APB logic (``u_apb/_290_``), the worst load 613.9 fF on the ``pclk`` port's net against
+       353.4 fF. The check's port item passes.
    * - drc
-     - 5,506 violations in the GDS, mostly met1 (3,152) and met2 (1,454) spacing
+     - 6,314 violations in the GDS, mostly met1 (3,516) and met2 (1,736) spacing
    * - lvs
-     - 459 shorts of the unfinished route. No wire touches the SRAM masters' edges.
+     - 455 shorts of the unfinished route. No wire touches the SRAM masters' edges.
 
-The unbuffered ports aside, the open figures follow from the unfinished route, whose markers lie in the dense
-logic rows, and the post-route repair of slew, setup and hold is left out while the route is unfinished
-(runs/route_09). The project's own clock-tree check misses its limits at ss_100C_1v60 on this layout (see
-Clocks), and its floorplan, scan and four-state checks pass. The hand-off timing, with the flow's own extraction, reads
--2.680 ns over 191 endpoints at ss_100C_1v60 and no hold miss (hand-off views of runs/route_09). The command's
-figures above are the ones that sign-off judges.
+The open figures follow from the unfinished route, whose markers lie in the dense logic rows, and the post-route
+repair of slew, setup and hold is left out while the route is unfinished (runs/route_12). The project's own
+clock-tree check misses its limits at ss_100C_1v60 on this layout (see Clocks), and its floorplan, scan and
+four-state checks pass. The hand-off timing, with the flow's own extraction, reads -3.141 ns over 49 endpoints at
+ss_100C_1v60 and no hold miss (hand-off views of runs/route_12). The command's figures above are the ones that
+sign-off judges.
 
-The ECO revision ends ``SIGNOFF OPEN`` on the new base with the base's seven open checks: setup -2.763 ns at
+The ECO revision ends ``SIGNOFF OPEN`` on the runs/route_09 base with that base's seven open checks: setup -2.763 ns at
 ss_100C_1v60 at 255 endpoints, hold -0.069 ns at ff_n40C_1v95, 7,181 DRC violations, 423 shorts and two wires at
-an SRAM edge, 72 nets over an antenna rule, and the base's port register skew (runs/eco_03). Its new flip-flops'
+an SRAM edge, 72 nets over an antenna rule, and that base's port register skew (runs/eco_03). Its new flip-flops'
 clock slew passes with their own leaf buffers; on their neighbour's leaf it read 240.7 ps on 14 clock pins
 (runs/eco_02). On the first floorplan it read -4.398 ns, 10,984 and 434 (runs/eco_01).
