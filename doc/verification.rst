@@ -200,7 +200,8 @@ Gate level
 The command runs every bench run on the synthesized and the final netlist, from three random starts and from all
 ones, which also fill the SRAMs. All 22 runs passed in ``make signoff`` of a705891 (runs/route_05) and of d3cfbd9
 (runs/eco_01, where ``are_eco`` passed its 24), and again on the new floorplan's final netlists in the sign-off
-runs of runs/route_09 (22 of 22) and runs/eco_02 (24 of 24). The RTL has not changed since. The bench with the scan-mode
+runs of runs/route_09 (22 of 22), runs/eco_02 (24 of 24), runs/eco_03 (24 of 24) and runs/route_12 (22 of 22).
+The RTL has not changed since. The bench with the scan-mode
 checks passed the same 22 runs on the netlists of d3cfbd9's release build, with ``build`` set to that build's
 folder:
 
