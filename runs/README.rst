@@ -347,3 +347,12 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 33,224 router markers after round 4, 41,991 after the antenna repair's round 1; 15,933 routing and 6,314
        GDS violations by the command, 455 shorts
      - 56,028 placed cells, 527,421 um2, 192 port buffers
+   * - eco_04
+     - 800e625's ECO script on route_12's base, 8 threads
+     - ECO, GDS, the sign-off command (SIGNOFF OPEN), hand-off views and own checks
+     - -3.170 (58 endpoints)
+     - -26.9
+     - -0.016 at tt_025C_1v80
+     - -
+     - 17,510 routing and 8,144 GDS violations by the command, 410 shorts; port register skew 0.649 ns
+     - 198 cells added, none moved
