@@ -349,9 +349,9 @@ eco_base_untouched 0
 # The legalizer spreads the new flip-flops over the crowded rows around their leaf: on the CTRL register's leaf
 # they put 14 clock pins over the clock slew limit (runs/eco_02: 240.7 ps), and one leaf buffer of their own at
 # their middle still left 212 ps on 6 pins, with one flip-flop 270 um away (runs/eco_03, first run). They take
-# leaf buffers of their own, of the leaf driver's master and driven from the same branch net as that leaf, one
-# for each group of flip-flops within 60 um of the group's first, at the group's middle, after the new cells'
-# last legalization. Their insertion delay then stays that of the leaf's siblings.
+# leaf buffers of their own, of the leaf driver's master, one for each group of flip-flops within 60 um of the
+# group's first, at the group's middle, after the new cells' last legalization, under one more buffer on the
+# same branch net as that leaf.
 set exp_flops [lrange $flops 0 5]
 set leaf_net [[[lindex $exp_flops 0] findITerm CLK] getNet]
 set leaf_driver NULL
@@ -392,6 +392,32 @@ foreach flop $exp_flops {
         lappend groups [list [list $x $y $flop]]
     }
 }
+# The group leaves hang from one buffer of their own on the branch net, at the middle of all six flip-flops, so
+# that the branch gains one pin and not one for each group: with a pin for each of five groups spread over the
+# rows, the branch's extra wire made its other leaves later, and the CTRL leaf's port registers moved 0.2 ns
+# off the mean (runs/eco_04).
+set exp_root [odb::dbInst_create $block $leaf_master clk_eco_bright_exp_root]
+set exp_root_net [odb::dbNet_create $block clk_eco_bright_exp_root_net]
+$exp_root_net setSigType CLOCK
+set sum_x 0
+set sum_y 0
+foreach flop $exp_flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+foreach mterm [$leaf_master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+        [$exp_root findITerm [$mterm getName]] connect $branch_net
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        [$exp_root findITerm [$mterm getName]] connect $exp_root_net
+    }
+}
+$exp_root setLocation [expr {$sum_x / 6}] [expr {$sum_y / 6}]
+$exp_root setPlacementStatus PLACED
 set index 0
 foreach group $groups {
     set exp_leaf [odb::dbInst_create $block $leaf_master clk_eco_bright_exp_$index]
@@ -402,7 +428,7 @@ foreach group $groups {
             continue
         }
         if {[$mterm getIoType] eq "INPUT"} {
-            [$exp_leaf findITerm [$mterm getName]] connect $branch_net
+            [$exp_leaf findITerm [$mterm getName]] connect $exp_root_net
         } elseif {[$mterm getIoType] eq "OUTPUT"} {
             [$exp_leaf findITerm [$mterm getName]] connect $exp_net
         }
@@ -424,7 +450,7 @@ foreach group $groups {
 }
 global_connect
 eco_legalize
-puts "eco: exponent flip-flops on $index leaves of their own from [$branch_net getName], beside [$leaf_driver getName]"
+puts "eco: exponent flip-flops on $index leaves of their own under [$exp_root getName] from [$branch_net getName], beside [$leaf_driver getName]"
 
 set added {}
 set touched [dict create]
