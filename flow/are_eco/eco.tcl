@@ -396,9 +396,24 @@ foreach flop $exp_flops {
 # that the branch gains one pin and not one for each group: with a pin for each of five groups spread over the
 # rows, the branch's extra wire made its other leaves later, and the CTRL leaf's port registers moved 0.2 ns
 # off the mean (runs/eco_04).
-set exp_root [odb::dbInst_create $block $leaf_master clk_eco_bright_exp_root]
-set exp_root_net [odb::dbNet_create $block clk_eco_bright_exp_root_net]
-$exp_root_net setSigType CLOCK
+# A clock buffer of the leaf driver's master, its input on one net and its output on a new clock net
+proc eco_clock_buffer {name input_net} {
+    set buffer [odb::dbInst_create $::block $::leaf_master $name]
+    set output_net [odb::dbNet_create $::block ${name}_net]
+    $output_net setSigType CLOCK
+    foreach mterm [$::leaf_master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            [$buffer findITerm [$mterm getName]] connect $input_net
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            [$buffer findITerm [$mterm getName]] connect $output_net
+        }
+    }
+    return [list $buffer $output_net]
+}
+lassign [eco_clock_buffer clk_eco_bright_exp_root $branch_net] exp_root exp_root_net
 set sum_x 0
 set sum_y 0
 foreach flop $exp_flops {
@@ -406,33 +421,11 @@ foreach flop $exp_flops {
     incr sum_x $x
     incr sum_y $y
 }
-foreach mterm [$leaf_master getMTerms] {
-    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    if {[$mterm getIoType] eq "INPUT"} {
-        [$exp_root findITerm [$mterm getName]] connect $branch_net
-    } elseif {[$mterm getIoType] eq "OUTPUT"} {
-        [$exp_root findITerm [$mterm getName]] connect $exp_root_net
-    }
-}
 $exp_root setLocation [expr {$sum_x / 6}] [expr {$sum_y / 6}]
 $exp_root setPlacementStatus PLACED
 set index 0
 foreach group $groups {
-    set exp_leaf [odb::dbInst_create $block $leaf_master clk_eco_bright_exp_$index]
-    set exp_net [odb::dbNet_create $block clk_eco_bright_exp_${index}_net]
-    $exp_net setSigType CLOCK
-    foreach mterm [$leaf_master getMTerms] {
-        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        if {[$mterm getIoType] eq "INPUT"} {
-            [$exp_leaf findITerm [$mterm getName]] connect $exp_root_net
-        } elseif {[$mterm getIoType] eq "OUTPUT"} {
-            [$exp_leaf findITerm [$mterm getName]] connect $exp_net
-        }
-    }
+    lassign [eco_clock_buffer clk_eco_bright_exp_$index $exp_root_net] exp_leaf exp_net
     set sum_x 0
     set sum_y 0
     foreach member $group {
