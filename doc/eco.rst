@@ -7,9 +7,9 @@ a range line whose intensity sum LS is above 2^e is left out of the cross-spectr
 the contrast sums. The exponent resets to 0, which turns the rule off, so the revision behaves as the base until
 software sets it. The interface document gives the field, and the specification the rule.
 
-The revision is the base's routed database with 198 cells added by a script (runs/eco_03, on the base of
-runs/route_09; 169 on the first floorplan's base, runs/eco_01). Macros, pins, the grid and the clock
-tree are the base's (the tree gains four leaf buffers on one branch net), every base cell keeps its place, and the base's RTL and scripts stay as they are, so ``make``
+The revision is the base's routed database with 199 cells added by a script (runs/eco_05, on the base of
+runs/route_12; 169 on the first floorplan's base, runs/eco_01). Macros, pins, the grid and the clock
+tree are the base's (the tree gains six buffers under one new pin of a branch net), every base cell keeps its place, and the base's RTL and scripts stay as they are, so ``make``
 still rebuilds the base unchanged. The integration notes list what the chip sees as the same and as different.
 
 Building it
@@ -57,7 +57,7 @@ Proof
 
 ``make signoff`` runs ``signoff run signoff/are_eco.toml -D build=build/are_eco -D base=build/are``. The
 configuration includes the base's locked limits and adds a ``[frozen]`` table on the base's final database and a
-goal on the cells added and moved. Every check below passed in the sign-off run of runs/eco_03, on the new
+goal on the cells added and moved. Every check below passed in the sign-off run of runs/eco_05, on the new
 floorplan's base, as it did in ``make signoff`` of d3cfbd9 on the first one (runs/eco_01).
 
 .. list-table::
@@ -72,21 +72,21 @@ floorplan's base, as it did in ``make signoff`` of d3cfbd9 on the first one (run
      - the final netlist against the patched RTL itself
    * - ``frozen``
      - pins, pin order, outline, placement and clock tree against the base, the seven new clock sinks and the
-       four new leaf buffers excepted: no change, and 198 cells added, none moved, removed or resized
+       six new clock buffers excepted: no change, and 199 cells added, none moved, removed or resized
    * - ``goals``
-     - the cells added and moved, at most 250: 198
+     - the cells added and moved, at most 250: 199
    * - ``bench``, ``gatesim``, ``coverage``, ``mutants``
      - the patched bench's twelve runs on the patched RTL and on the netlists
 
 Both equivalence checks hold ``scan_en`` and ``scan_mode`` at 0. The scan path is checked instead by
 ``make check-scan``, which shifts through all eight chains of the ECO's final netlist; it passed on the databases
-of runs/eco_01, runs/eco_02 and runs/eco_03.
+of runs/eco_01 to runs/eco_05.
 
 Added cells
 ===========
 
-The cells are counted by kind from ``build/are_eco/gates_stat.txt`` and the script's log of runs/eco_03 (165
-cells of the gates, 198 after the repair of the new nets and the leaf buffers).
+The cells are counted by kind from ``build/are_eco/gates_stat.txt`` and the script's log of runs/eco_05 (165
+cells of the gates, 199 after the repair of the new nets and the clock buffers).
 
 .. list-table::
    :header-rows: 1
@@ -107,24 +107,27 @@ cells of the gates, 198 after the repair of the new nets and the leaf buffers).
      - 19
      - drive and delay of the gates' nets
    * - buffers of the repair
-     - 29 (4 on the first floorplan's base)
+     - 28 (4 on the first floorplan's base)
      - added on the new nets after placement
-   * - clock leaf buffers
-     - 4
-     - ``clkbuf_8``, one for each group of exponent flip-flops within 60 um
+   * - clock buffers
+     - 6
+     - ``clkbuf_8``: one on the CTRL leaf's branch net, and under it one leaf for each group of exponent
+       flip-flops within 60 um (five groups)
    * - Total
-     - 198
+     - 199
      -
 
 The 158 cells of the mapped gates are the middle three rows. Each new flip-flop shares the reset and scan enable
 of its neighbour. ``line_excluded`` shares its neighbour's clock leaf too; the six exponent flip-flops, which the
 legalizer spreads over the crowded rows round their neighbour, hang on leaf buffers of their own, one for each
-group within 60 um, driven from the branch net of their neighbour's leaf. On that leaf itself, 14 clock pins saw
-240.7 ps of slew at tt_025C_1v80 against 150 ps (runs/eco_02), and on one leaf buffer at their middle 6 pins saw
-212 ps (runs/eco_03, first run). The six exponent bits enter the scan
+group within 60 um, under one more buffer on the branch net of their neighbour's leaf. On that leaf itself, 14
+clock pins saw 240.7 ps of slew at tt_025C_1v80 against 150 ps (runs/eco_02), and on one leaf buffer at their
+middle 6 pins saw 212 ps (runs/eco_03, first run). With each group's leaf on the branch net itself, the branch's
+extra wire made the neighbour's leaf later, and a base port register moved over the port register skew limit
+(runs/eco_04: 0.649 ns against 0.5 ns); with one pin on the branch the base's 0.457 ns holds (runs/eco_05). The six exponent bits enter the scan
 chain just ahead of ``cfg_max_iter[0]`` and ``line_excluded`` just ahead of ``line_sum[0]``, both in chain 2. The
-gates sit in free sites round the line sum's registers in the spine, and 256 nets were routed again
-(runs/eco_03, whose ``eco_cells.png`` shows the new cells; 227 in runs/eco_01).
+gates sit in free sites round the line sum's registers in the spine, and 257 nets were routed again
+(runs/eco_05, whose ``eco_cells.png`` shows the new cells; 227 in runs/eco_01).
 
 Seven flip-flops
 ----------------
@@ -165,14 +168,14 @@ What stays open
 
 The revision inherits every miss of the base, so it is not signed off either. Its sign-off run ends
 ``SIGNOFF OPEN`` for ``are_eco`` with the base's seven open checks, each under its row in ``signoff/pending``,
-and the record runs/eco_03 compares every figure with runs/eco_02 and the base's (runs/route_09). The change
-itself adds the following.
+and the record runs/eco_05 compares every figure with runs/eco_04 and the base's (runs/route_12). Its clocks
+check passes. The change itself adds the following.
 
-- Setup at ss_100C_1v60 misses on the base's dechirp path by 2.763 ns, at 255 endpoints against the base's 188,
-  and hold at ff_n40C_1v95 by 0.069 ns at five scan inputs (``u_regs/apb_rdata[11]_reg/SCD`` the worst).
-- The change adds no antenna diodes, and its nets were not repaired for antennas, so 72 nets break an antenna
-  rule against the base's 63.
-- The nets routed again add router markers: the GDS has 7,181 DRC violations against the base's 5,506, and two
+- Setup at ss_100C_1v60 misses on the base's dechirp path by 3.170 ns, at 59 endpoints against the base's 52,
+  and hold at tt_025C_1v80 by 0.015 ns on the base's bank 3 read address (the base: 0.014 ns).
+- The change adds no antenna diodes, and its nets were not repaired for antennas, so 57 nets break an antenna
+  rule against the base's 52.
+- The nets routed again add router markers: the GDS has 8,048 DRC violations against the base's 6,314, and two
   routed-again wires touch a 32x512 SRAM master's inner met2 and met4 at its edge.
 - No bench case reaches a line sum of exactly 2^e, so the bench cannot tell ``>`` from ``>=`` there. The model's
   own test covers that case, and the equivalence checks prove the netlist equal to the RTL for it.

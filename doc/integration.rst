@@ -13,10 +13,9 @@ and shorts, and setup at ss_100C_1v60 misses (see Status). The base's figures be
 record, the final layout of the current floorplan with a buffer at the signal ports, and its sign-off run
 (runs/route_12), and its hand-off views are written from that database. It has the floorplan, pins, grid,
 placement, clock tree and scan chains of runs/route_09, which had no port buffers. The figures of ``are_eco`` are
-those of runs/eco_03, built on the runs/route_09 base by the current ECO script, and its hand-off views were written
-from that database; figures marked runs/eco_02 come from the same change on the
-same base before the exponent flip-flops got leaf buffers of their own, and those marked runs/eco_01 were built
-on the first floorplan. Each figure names the run that
+those of runs/eco_05, built on the runs/route_12 base by the current ECO script, and its hand-off views were
+written from that database; figures marked runs/eco_02 to runs/eco_04 come from earlier forms of the change's
+clock buffers, and those marked runs/eco_01 were built on the first floorplan. Each figure names the run that
 gave it, so that it can be replaced when the block is rebuilt.
 
 Outline and pins
@@ -112,8 +111,9 @@ The specification limits the insertion delay to every clock pin, SRAM clock pins
 skew to 0.6 ns. ``make check-clock-tree`` measures both on the final database with the hand-off SPEF of each
 corner, counting the rising edge from the ``clk`` pin to every flip-flop and every SRAM clock pin. On the
 runs/route_12 layout it gives 3.761 ns of insertion and 0.955 ns of skew at ss_100C_1v60, over both limits, 2.044
-and 0.489 ns at tt_025C_1v80 and 1.293 and 0.281 ns at ff_n40C_1v95. The ECO revision gives 3.919 and 1.116 ns at
-ss_100C_1v60 and 0.617 ns of skew at tt_025C_1v80 (runs/eco_03). The figures below are the sign-off command's
+and 0.489 ns at tt_025C_1v80 and 1.293 and 0.281 ns at ff_n40C_1v95. The ECO revision gives 4.106 and 1.300 ns at
+ss_100C_1v60 and 0.728 ns of skew at tt_025C_1v80, its exponent flip-flops, one buffer deeper than their
+neighbours, being the latest sinks (runs/eco_05). The figures below are the sign-off command's
 clock arrivals on the base layout (runs/route_12), as its timing sessions of each corner list them. They cover the
 clock pins of the 4,824 flip-flops on ``clk`` and leave out the sixteen SRAM clock pins.
 
@@ -281,7 +281,7 @@ crosses a clock domain.
 
 The base's lengths are those of the runs/route_12 layout, whose chains were stitched on the placement of
 runs/route_08. They are the same as on the first floorplan (runs/route_05). The ECO revision's lengths are those of
-runs/eco_02 and runs/eco_03, built on the runs/route_09 base, whose seven new flip-flops all joined chain 2 (696 flip-flops), as
+runs/eco_05, built on the runs/route_12 base, whose seven new flip-flops all joined chain 2 (696 flip-flops), as
 they did on the first floorplan (runs/eco_01). The chains are stitched by location after global placement (``flow/are/scan_stitch.tcl``). Each clock's
 flip-flops are ordered along a space-filling curve over the core and cut into chains of equal length, each starting
 at the end nearest its ``scan_in`` pin.
@@ -290,7 +290,7 @@ at the end nearest its ``scan_in`` pin.
 revision, ``build/are_eco/scan_chains.txt``. Each line gives the chain, its clock, its length and its flip-flops
 from ``scan_in`` to ``scan_out``. ``make check-scan`` simulates a shift through every chain of the final netlist.
 It passed on both revisions of the first floorplan (runs/route_05, runs/eco_01) and on both of the new one
-(runs/route_12, runs/eco_02, runs/eco_03). The SRAMs are outside the chains, and they have no built-in self-test. Capture, with
+(runs/route_09, runs/route_12, runs/eco_02 to runs/eco_05). The SRAMs are outside the chains, and they have no built-in self-test. Capture, with
 ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the constraints and has not been timed on its own, and no
 test patterns come with the block.
 
@@ -311,10 +311,10 @@ by ``make eco-views``. The bright-target revision document describes how the cha
      - the bright-target exponent, reset to 0, which turns the rule off
    * - Cells
      - the base
-     - the base and 198 more, none moved (runs/eco_03)
+     - the base and 199 more, none moved (runs/eco_05)
    * - Scan chain 2
      - 689 flip-flops (runs/route_12)
-     - 696 flip-flops (runs/eco_03)
+     - 696 flip-flops (runs/eco_05)
    * - LEF, SDC of each mode
      - the same files
      - the same files
@@ -432,8 +432,9 @@ four-state checks pass. The hand-off timing, with the flow's own extraction, rea
 ss_100C_1v60 and no hold miss (hand-off views of runs/route_12). The command's figures above are the ones that
 sign-off judges.
 
-The ECO revision ends ``SIGNOFF OPEN`` on the runs/route_09 base with that base's seven open checks: setup -2.763 ns at
-ss_100C_1v60 at 255 endpoints, hold -0.069 ns at ff_n40C_1v95, 7,181 DRC violations, 423 shorts and two wires at
-an SRAM edge, 72 nets over an antenna rule, and that base's port register skew (runs/eco_03). Its new flip-flops'
-clock slew passes with their own leaf buffers; on their neighbour's leaf it read 240.7 ps on 14 clock pins
-(runs/eco_02). On the first floorplan it read -4.398 ns, 10,984 and 434 (runs/eco_01).
+The ECO revision's sign-off run on the runs/route_12 base leaves the base's six classes open: setup -3.170 ns
+at ss_100C_1v60 at 59 endpoints, hold -0.015 ns at tt_025C_1v80, 17,543 routing and 8,048 DRC violations, 414
+shorts and two wires at an SRAM edge, 57 nets over an antenna rule, and 6,233 slew and 61 capacitance pins
+(runs/eco_05). Its clocks check passes: its new flip-flops' clock slew with their own clock buffers (on their
+neighbour's leaf it read 240.7 ps on 14 clock pins, runs/eco_02), and the base's port register skew, which leaf
+buffers hung on the branch net at five places had pushed to 0.649 ns (runs/eco_04). On the first floorplan it read -4.398 ns, 10,984 and 434 (runs/eco_01).

@@ -356,3 +356,13 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - -
      - 17,510 routing and 8,144 GDS violations by the command, 410 shorts; port register skew 0.649 ns
      - 198 cells added, none moved
+   * - eco_05
+     - 23db279's ECO script on route_12's base, 14 threads
+     - ECO, GDS, the sign-off command (SIGNOFF FAIL only on the pending row of the clocks check, which passes),
+       hand-off views and own checks; the ECO revision of record
+     - -3.170 (59 endpoints)
+     - -26.91
+     - -0.015 at tt_025C_1v80
+     - -
+     - 17,543 routing and 8,048 GDS violations by the command, 414 shorts; clocks check passes
+     - 199 cells added, none moved

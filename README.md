@@ -14,7 +14,8 @@ bright-target rule is `are_eco`.
 Each figure names the run and the commit that made it. The block is not signed off. The base revision's figures
 come from the final layout of the flow of c3afef0, which puts a buffer at every port, and its sign-off run
 (runs/route_12), whose only failure beyond the pending rows was the row of the clocks check, which now passes;
-the ECO revision's come from the ECO script of 800e625 on that base (runs/eco_04), SIGNOFF OPEN. The
+the ECO revision's come from the ECO script of 23db279 on that base (runs/eco_05), whose only failure beyond the
+pending rows was likewise the row of its clocks check, which now passes. The
 picture shows met1 to met5 of the base layout's GDS.
 
 | Target | Limit | Result | Run, commit |
@@ -33,11 +34,11 @@ picture shows met1 to met5 of the base layout's GDS.
 | Slew, capacitance, port buffers | the kit's and the SDC's limits; a buffer at each switching port | 5,501 pins over the slew limit and 55 over capacitance at ss (miss); every port buffered (29 without in runs/route_09) | sign-off run of runs/route_12 |
 | Static IR drop per rail | 3% | 0.75% VDD, 0.76% VSS (estimate: SRAMs at 5 mW each), 117.4 mW | sign-off run of runs/route_12 |
 | DRC, LVS | clean | 6,314 DRC violations, 455 shorts; no wire touches the SRAM masters (miss) | sign-off run of runs/route_12 |
-| ECO `are_eco`: cells added or moved | at most 250 | 198 added, none moved | sign-off run of runs/eco_04 |
-| ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen, equiv, rtl) | sign-off run of runs/eco_04 |
-| ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants | sign-off run of runs/eco_04 |
-| ECO `are_eco`: setup, hold | as the base | -3.170 ns (58 endpoints) on the base's path, -0.016 ns hold at tt_025C_1v80 on the base's bank 3 read address (miss) | sign-off run of runs/eco_04 |
-| ECO `are_eco`: routing, DRC, LVS, antennas, clocks | clean | 17,510 routing violations, 8,144 DRC violations, 410 shorts and 2 wires at an SRAM edge, 57 antenna nets; port register skew 0.649 ns at `u_regs/apb_rdata[9]_reg`, moved by the change's leaf buffers on its branch (miss); clock slew passes with those buffers (240.7 ps in runs/eco_02) | sign-off run of runs/eco_04 |
+| ECO `are_eco`: cells added or moved | at most 250 | 199 added, none moved | sign-off run of runs/eco_05 |
+| ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen, equiv, rtl) | sign-off run of runs/eco_05 |
+| ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants | sign-off run of runs/eco_05 |
+| ECO `are_eco`: setup, hold | as the base | -3.170 ns (59 endpoints) on the base's path, -0.015 ns hold at tt_025C_1v80 on the base's bank 3 read address (miss) | sign-off run of runs/eco_05 |
+| ECO `are_eco`: routing, DRC, LVS, antennas, clocks | clean | 17,543 routing violations, 8,048 DRC violations, 414 shorts and 2 wires at an SRAM edge, 57 antenna nets (miss); the clocks check passes: clock slew 142.67 ps (240.7 ps in runs/eco_02), port register skew 0.457 ns (0.649 ns in runs/eco_04) | sign-off run of runs/eco_05 |
 
 What is not met stands in `signoff/pending` with its figure and cause. The first floorplan put the working banks'
 write faces on the edge channels and kept the channels free, so its logic areas reached 77% after repair, its
@@ -87,7 +88,8 @@ a fifth more router markers after its rounds (33,224 against 27,694), the comman
 (52 against 188). The ECO script gives the exponent flip-flops leaf buffers of their own, which cleared the
 change's clock slew miss (runs/eco_03 on route_09's base, runs/eco_04 on route_12's); on route_12's base their
 five buffers on the CTRL leaf's branch net moved one of the base's port registers 0.2 ns later, over the port
-register skew limit (runs/eco_04).
+register skew limit (runs/eco_04), and with the five hung from one buffer of their own on that branch the ECO
+revision's clocks check passes (runs/eco_05).
 
 The hand-off views (`make views`, `make eco-views`) now also hold the final database, the timing of each mode and
 corner, the IR drop of each rail and the global route's usage by layer, with maps. The integration notes
