@@ -9,8 +9,8 @@ design, and the status column says where each stands at the commit that last cha
 to DR-21 come from reading the runs of the first full pass (runs/route_03 to route_06 and eco_01), and rows
 DR-22 to DR-31 from a reading of the new floorplan section against the rest of the specification, before its
 arrangements were routed. DR-32 comes from the overflow of the global route in runs/route_08, and DR-33 from the
-repair counts of runs/route_08 and runs/route_10, and DR-34 from the router markers of runs/route_09 against the
-density of the rows.
+repair counts of runs/route_08 and runs/route_10, DR-34 from the router markers of runs/route_09 against the
+density of the rows, and DR-35 from the layers of runs/route_12's router markers.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +315,18 @@ density of the rows.
        end, the transform's read selection, the register file beside bank 3) without moving logic across macros.
      - logic row density, bins over 80%, demand and overflow at global route after the tree
      - open: runs/route_11
+   * - DR-35
+     - The global router kept only 35% of met1's tracks and 30% of met2's free for pin access, and its guides laid
+       the rows' local wiring on them. After round 4 of runs/route_12, 24,535 of the 33,224 router markers were
+       met1 and met2 shorts in the logic rows.
+     - high
+     - Tried: adjustments of 0.6 on met1 and 0.45 on met2, with met3 to met5 at 0 (a share on met3 and met4
+       overflowed by 10,210 over the macros), and the router to round 7. Diodes from the global route were tried
+       as well (9,574 diodes). Not kept: the antenna stage's diodes raised the markers again, from 19,066 to
+       60,129, and without them 797 nets break the antenna rule and wires reach the SRAM edge strips.
+     - router markers after each round against runs/route_12, the command's figures on the final layout
+     - open: markers after round 4 fell from 33,224 to 21,965 and setup after the global route's repair from
+       -1.51 to -0.26 ns, but no final layout is better than runs/route_12's (runs/route_13)
    * - DR-31
      - The IR drop was sized at 1.60 V and shown at 1.80 V as the sign-off corner, and the currents were computed
        at the slow corner though they are largest at the fast one.

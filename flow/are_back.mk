@@ -7,7 +7,7 @@ ARE_MODES := func shift
 ARE_SOURCES := signoff/are.sources.toml
 # The detailed router's last round (rounds count from 0) in the route stage, the antenna repair stage and the
 # post-route repair stage
-ROUTE_ROUNDS ?= 7
+ROUTE_ROUNDS ?= 4
 REPAIR_ROUTE_ROUNDS ?= 1
 FIX_ROUTE_ROUNDS ?= 0
 # The post-route repair stage's detailed router starts again from round 0 over the whole design, which on an

@@ -366,3 +366,22 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - -
      - 17,543 routing and 8,048 GDS violations by the command, 414 shorts; clocks check passes
      - 199 cells added, none moved
+   * - route_13, g1 to g4
+     - 636c1e9 (g4; g1 to g3 with other adjustments or diodes from the global route) from route_12's tree, 7
+       threads
+     - global route (g1 to g3), detailed route rounds 0 to 7 (g4)
+     - -0.26 at global route after its repair (g4); -43.70 with g1's 9,574 diodes
+     - -0.74 at global route (g4)
+     - -0.06 at global route (g4)
+     - 2,710 after the tree, 4,059 after the repair (g4); 10,210 after the tree (g2)
+     - 21,965 router markers after round 4 and 19,066 after round 7 (g4)
+     - -
+   * - route_13, (a) and (b)
+     - 5771159 from g4's route, 14 threads; (b) without the antenna stage's diodes
+     - final layout, GDS and the sign-off command (items read in part); not kept, flow taken back
+     - -2.780 (a); -1.256, 51 endpoints (b)
+     - -15.81 (b)
+     - -0.088 at ff_n40C_1v95 (a); -0.057 at ff_n40C_1v95 (b)
+     - -
+     - 60,129 router markers after the antenna stage (a); 110 shorts and 1,622 wires at SRAM edges (b)
+     - 2,376 diodes (a); 797 antenna nets (b)

@@ -14,9 +14,10 @@ set_placement_padding -masters $kit_tie_master -left 1 -right 1
 
 # Detailed route
 # The router's rounds count from 0 and stop after round ROUTE_ROUNDS (flow/are_back.mk), or earlier once it is
-# clean. Rounds 3 to 7 took 27 to 39 minutes each at 7 threads. The markers fell by 30% in round 3 and by 3 to
-# 14% in each later round (runs/route_13), so the stage stops after round 7.
-set route_rounds [expr {[info exists ::env(ROUTE_ROUNDS)] ? $::env(ROUTE_ROUNDS) : 7}]
+# clean. On the dense logic of runs/route_07 and route_08 a round took 10 to 27 minutes at 12 to 14 threads and the
+# markers fell by a fifth to a third a round, so the stage stops after round 4 and leaves the rest to the repair
+# stages' rounds.
+set route_rounds [expr {[info exists ::env(ROUTE_ROUNDS)] ? $::env(ROUTE_ROUNDS) : 4}]
 set drc_report $build_dir/route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
 global_connect

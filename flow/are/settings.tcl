@@ -99,13 +99,10 @@ set scan_chains {clk 7 pclk 1}
 set scan_synchronizer_modules {are_sync are_reset_sync}
 
 # Routing
-# met1 and met2 keep a share of their tracks free for pin access. With 0.35 and 0.3, the detailed route of
-# runs/route_12 laid 848 mm of wire on met1 and 877 mm on met2 against 413 mm on met4, and 24,535 of its 33,224
-# markers after round 4 were met1 and met2 shorts in the logic rows; 0.6 and 0.45 leave more of those tracks to
-# pin access and move the global route's wires up. met3 to met5 keep none, since the router's cells of 6.9 um
-# hold two met5 tracks and any adjustment rounds one away, which halves the only layer across the SRAMs. On a
-# trial tree of this floorplan, 0.1 above left 8,100 of overflow and none left 5,300.
+# met1 and met2 keep a share of their tracks free for pin access. met3 to met5 keep none, since the router's
+# cells of 6.9 um hold two met5 tracks and any adjustment rounds one away, which halves the only layer across
+# the SRAMs. On a trial tree of this floorplan, 0.1 above left 8,100 of overflow and none left 5,300.
 set route_signal_layers met1-met5
 set route_clock_layers met3-met5
-set route_layer_adjustment {met1 0.6 met2 0.45 met3 0.0 met4 0.0 met5 0.0}
+set route_layer_adjustment {met1 0.35 met2 0.3 met3 0.0 met4 0.0 met5 0.0}
 set route_overflow_limit 8000

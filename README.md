@@ -91,6 +91,15 @@ five buffers on the CTRL leaf's branch net moved one of the base's port register
 register skew limit (runs/eco_04), and with the five hung from one buffer of their own on that branch the ECO
 revision's clocks check passes (runs/eco_05).
 
+Of the router's markers on runs/route_12, three quarters were met1 and met2 shorts in the logic rows, while met4
+and met5 carried little wire. A global route that keeps 60% of met1's tracks and 45% of met2's for pin access
+(0.35 and 0.3 in the flow), with the router run to round 7 instead of 4, lowered the markers after round 4 from
+33,224 to 21,965 (19,066 after round 7) and setup after the global route stage's repair from -1.51 to -0.26 ns
+(runs/route_13, DR-35). The antenna stage's 2,376 diodes then raised the markers to 60,129, and that layout
+failed the clocks check (port register skew 0.520 ns). Without the diodes, setup was -1.256 ns and LVS found
+110 shorts, but 797 nets broke the antenna rule and 1,622 wires touched the SRAMs' edges. Neither layout was
+better than runs/route_12, so the flow was taken back to c3afef0's settings.
+
 The hand-off views (`make views`, `make eco-views`) now also hold the final database, the timing of each mode and
 corner, the IR drop of each rail and the global route's usage by layer, with maps. The integration notes
 (`doc/integration.rst`) describe the block for the engineer who instantiates it, and `doc/eco.rst` the
