@@ -326,7 +326,10 @@ density of the rows, and DR-35 from the layers of runs/route_12's router markers
        60,129, and without them 797 nets break the antenna rule and wires reach the SRAM edge strips.
      - router markers after each round against runs/route_12, the command's figures on the final layout
      - open: markers after round 4 fell from 33,224 to 21,965 and setup after the global route's repair from
-       -1.51 to -0.26 ns, but no final layout is better than runs/route_12's (runs/route_13)
+       -1.51 to -0.26 ns, but no final layout is better than runs/route_12's (runs/route_13); 2,241 diodes put in
+       once on that global route with every placed cell locked kept setup at -0.07 ns and left 153 nets over the
+       rule by the global route's count, but raised the markers after round 2 from 36,777 to 41,440
+       (runs/route_14, stopped there)
    * - DR-31
      - The IR drop was sized at 1.60 V and shown at 1.80 V as the sign-off corner, and the currents were computed
        at the slow corner though they are largest at the fast one.

@@ -385,3 +385,12 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - -
      - 60,129 router markers after the antenna stage (a); 110 shorts and 1,622 wires at SRAM edges (b)
      - 2,376 diodes (a); 797 antenna nets (b)
+   * - route_14, g6a to g6c
+     - 4b33bf0 with 5771159's route settings, from route_12's tree; global route at 1 thread, detailed route at 7
+     - global route with 2,241 diodes (g6a to g6c), detailed route rounds 0 to 2 (g6c), stopped
+     - -0.07 at global route with the cells locked (g6c); -8.71 with them free (g6a)
+     - -0.07 at global route (g6c)
+     - -0.09 at global route (g6c)
+     - 4,059 before the diodes; 4,563 after a new global route of the whole design (g6b)
+     - 62,735, 43,419 and 41,440 router markers after rounds 0 to 2 (g4: 58,879, 38,290, 36,777)
+     - 2,241 diodes; 153 nets over an antenna rule by the global route's count, 981 before

@@ -98,7 +98,11 @@ and met5 carried little wire. A global route that keeps 60% of met1's tracks and
 (runs/route_13, DR-35). The antenna stage's 2,376 diodes then raised the markers to 60,129, and that layout
 failed the clocks check (port register skew 0.520 ns). Without the diodes, setup was -1.256 ns and LVS found
 110 shorts, but 797 nets broke the antenna rule and 1,622 wires touched the SRAMs' edges. Neither layout was
-better than runs/route_12, so the flow was taken back to c3afef0's settings.
+better than runs/route_12, so the flow was taken back to c3afef0's settings. On that global route, 2,241 diodes
+put in once, with every placed cell locked so that the legalizer moves only the diodes, left setup at -0.07 ns and
+153 nets over the antenna rule by the global route's count (981 before), where diodes with the cells free had cost
+8.5 ns of setup; the router's markers after rounds 0 to 2 rose from 58,879, 38,290 and 36,777 to 62,735, 43,419
+and 41,440 (runs/route_14, stopped after round 2, so its later rounds and antenna stage were not seen).
 
 The hand-off views (`make views`, `make eco-views`) now also hold the final database, the timing of each mode and
 corner, the IR drop of each rail and the global route's usage by layer, with maps. The integration notes
