@@ -394,3 +394,13 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 4,059 before the diodes; 4,563 after a new global route of the whole design (g6b)
      - 62,735, 43,419 and 41,440 router markers after rounds 0 to 2 (g4: 58,879, 38,290, 36,777)
      - 2,241 diodes; 153 nets over an antenna rule by the global route's count, 981 before
+   * - release_1.0
+     - 4b33bf0, ``make signoff`` from a clean checkout into an empty build folder, 14 threads
+     - both revisions to GDS, hand-off views, the sign-off command (SIGNOFF OPEN for ``are`` and ``are_eco``) and
+       the own checks; figures equal to route_12's and eco_05's
+     - -3.158 (52 endpoints); ECO -3.170 (59)
+     - -26.23; ECO -26.91
+     - -0.014 at tt_025C_1v80; ECO -0.015
+     - 553 after the global route stage's repair
+     - 15,933 routing and 6,314 GDS violations, 455 shorts; ECO 17,543, 8,048 and 414
+     - 56,028 placed cells with 1,937 diodes; ECO 199 cells added, none moved

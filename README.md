@@ -9,36 +9,47 @@ bright-target rule is `are_eco`.
 
 ![layout](runs/route_12/layout.png)
 
+## Release 1.0
+
+Release 1.0 is the commit that adds runs/release_1.0. Its release run, `make signoff` from a clean checkout of
+4b33bf0 into an empty build folder, built both revisions to GDS and their hand-off views and ran the sign-off
+command and the project's own checks in 5 h 39 min at 14 threads. 4b33bf0 holds the same Makefile, flow, RTL,
+constraints, ECO, scripts, sign-off configuration, benches and model as the release commit, which changes only
+documents and run records. Neither revision is signed off: the command ends SIGNOFF OPEN for `are` and for
+`are_eco`, with routing, antennas, DRC, LVS, setup and hold, and slew and capacitance open, and the own clock-tree
+check misses at ss_100C_1v60 on both (and at tt_025C_1v80 on `are_eco`). Every open item stands in
+`signoff/pending` with its figure and cause, and `make signoff` exits 0. The release comes from the best routed
+database, as the specification has it for targets that three attempts have missed: the release run rebuilt
+runs/route_12 and runs/eco_05 figure for figure. The RTL is frozen at 3f45547.
+
 ## Targets and results
 
-Each figure names the run and the commit that made it. The block is not signed off. The base revision's figures
-come from the final layout of the flow of c3afef0, which puts a buffer at every port, and its sign-off run
-(runs/route_12), whose only failure beyond the pending rows was the row of the clocks check, which now passes;
-the ECO revision's come from the ECO script of 23db279 on that base (runs/eco_05), whose only failure beyond the
-pending rows was likewise the row of its clocks check, which now passes. The
-picture shows met1 to met5 of the base layout's GDS.
+Each figure names the run and the commit that made it. The block is not signed off. The figures come from the
+release run (runs/release_1.0), `make signoff` from a clean checkout of 4b33bf0, and equal item by item those of
+the base's final layout from the flow of c3afef0 (runs/route_12) and of the ECO script of 23db279 on that base
+(runs/eco_05). The picture shows met1 to met5 of the base layout's GDS (runs/route_12, the same layout).
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | at most 800 cycles a line | 756 | bench `workload` in the sign-off run of runs/route_12 |
-| Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 56,028 placed with 1,937 diodes | sign-off run of runs/route_12 |
-| RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants; with the draw's seed 2, 27 of 30 and 16 of 20 (bars 26 and 14) | sign-off run of runs/route_12; seed 2 by the commands of doc/verification.rst at 0219e73 |
-| Gate-level bench, equivalence | pass | pass on the final netlist | sign-off run of runs/route_12 |
-| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -3.158 ns, 52 endpoints, TNS -26.23 ns, with parasitics extracted from the unfinished route (miss); -1.51 ns at global route after the stage's repair | sign-off run of runs/route_12 |
-| Hold at every corner | >= 0 | -0.014 ns at tt_025C_1v80 and -0.003 ns at ff_n40C_1v95, bank 3's read address, 3 and 2 endpoints (miss) | sign-off run of runs/route_12 |
-| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.761 ns and 0.955 ns at ss with the hand-off SPEF of the final layout (miss); 2.044 and 0.489 ns at tt, 1.293 and 0.281 ns at ff | `make signoff-own` on the final layout of runs/route_12 |
-| Port register skew | 0.5 ns | 0.457 ns at ss (pass; the clocks check passes) | sign-off run of runs/route_12 |
-| Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,271 um2) | floorplan check of 71c024d, runs/route_07 |
-| Routing on met1 to met5 | no overflow, clean | 553 global-route overflow after the global route stage's repair; 33,224 router markers after round 4, 41,991 after the antenna repair's round 1; 15,933 violations by the command (miss) | runs/route_12 and its sign-off run |
-| Antennas | none | 52 nets after 1,937 diodes, 734 before (miss) | sign-off run of runs/route_12 |
-| Slew, capacitance, port buffers | the kit's and the SDC's limits; a buffer at each switching port | 5,501 pins over the slew limit and 55 over capacitance at ss (miss); every port buffered (29 without in runs/route_09) | sign-off run of runs/route_12 |
-| Static IR drop per rail | 3% | 0.75% VDD, 0.76% VSS (estimate: SRAMs at 5 mW each), 117.4 mW | sign-off run of runs/route_12 |
-| DRC, LVS | clean | 6,314 DRC violations, 455 shorts; no wire touches the SRAM masters (miss) | sign-off run of runs/route_12 |
-| ECO `are_eco`: cells added or moved | at most 250 | 199 added, none moved | sign-off run of runs/eco_05 |
-| ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen, equiv, rtl) | sign-off run of runs/eco_05 |
-| ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants | sign-off run of runs/eco_05 |
-| ECO `are_eco`: setup, hold | as the base | -3.170 ns (59 endpoints) on the base's path, -0.015 ns hold at tt_025C_1v80 on the base's bank 3 read address (miss) | sign-off run of runs/eco_05 |
-| ECO `are_eco`: routing, DRC, LVS, antennas, clocks | clean | 17,543 routing violations, 8,048 DRC violations, 414 shorts and 2 wires at an SRAM edge, 57 antenna nets (miss); the clocks check passes: clock slew 142.67 ps (240.7 ps in runs/eco_02), port register skew 0.457 ns (0.649 ns in runs/eco_04) | sign-off run of runs/eco_05 |
+| Throughput | at most 800 cycles a line | 756 | bench `workload` in the release run on 4b33bf0 (as runs/route_12) |
+| Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 56,028 placed with 1,937 diodes | release run on 4b33bf0 (as runs/route_12) |
+| RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants; with the draw's seed 2, 27 of 30 and 16 of 20 (bars 26 and 14) | release run on 4b33bf0 (as runs/route_12); seed 2 by the commands of doc/verification.rst at 0219e73 |
+| Gate-level bench, equivalence | pass | pass on the final netlist | release run on 4b33bf0 (as runs/route_12) |
+| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -3.158 ns, 52 endpoints, TNS -26.23 ns, with parasitics extracted from the unfinished route (miss); -1.51 ns at global route after the stage's repair | release run on 4b33bf0 (as runs/route_12) |
+| Hold at every corner | >= 0 | -0.014 ns at tt_025C_1v80 and -0.003 ns at ff_n40C_1v95, bank 3's read address, 3 and 2 endpoints (miss) | release run on 4b33bf0 (as runs/route_12) |
+| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.761 ns and 0.955 ns at ss with the hand-off SPEF of the final layout (miss); 2.044 and 0.489 ns at tt, 1.293 and 0.281 ns at ff | `make signoff-own` in the release run on 4b33bf0 (as runs/route_12) |
+| Port register skew | 0.5 ns | 0.457 ns at ss (pass; the clocks check passes) | release run on 4b33bf0 (as runs/route_12) |
+| Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,271 um2) | floorplan check in the release run on 4b33bf0 (as 71c024d, runs/route_07) |
+| Routing on met1 to met5 | no overflow, clean | 553 global-route overflow after the global route stage's repair; 33,224 router markers after round 4, 41,991 after the antenna repair's round 1; 15,933 violations by the command (miss) | release run on 4b33bf0 (as runs/route_12) |
+| Antennas | none | 52 nets after 1,937 diodes, 734 before (miss) | release run on 4b33bf0 (as runs/route_12) |
+| Slew, capacitance, port buffers | the kit's and the SDC's limits; a buffer at each switching port | 5,501 pins over the slew limit and 55 over capacitance at ss (miss); every port buffered (29 without in runs/route_09) | release run on 4b33bf0 (as runs/route_12) |
+| Static IR drop per rail | 3% | 0.75% VDD, 0.76% VSS (estimate: SRAMs at 5 mW each), 117.4 mW | release run on 4b33bf0 (as runs/route_12) |
+| DRC, LVS | clean | 6,314 DRC violations, 455 shorts; no wire touches the SRAM masters (miss) | release run on 4b33bf0 (as runs/route_12) |
+| ECO `are_eco`: cells added or moved | at most 250 | 199 added, none moved | release run on 4b33bf0 (as runs/eco_05) |
+| ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen, equiv, rtl) | release run on 4b33bf0 (as runs/eco_05) |
+| ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants | release run on 4b33bf0 (as runs/eco_05) |
+| ECO `are_eco`: setup, hold | as the base | -3.170 ns (59 endpoints) on the base's path, -0.015 ns hold at tt_025C_1v80 on the base's bank 3 read address (miss) | release run on 4b33bf0 (as runs/eco_05) |
+| ECO `are_eco`: routing, DRC, LVS, antennas, clocks | clean | 17,543 routing violations, 8,048 DRC violations, 414 shorts and 2 wires at an SRAM edge, 57 antenna nets (miss); the clocks check passes: clock slew 142.67 ps (240.7 ps in runs/eco_02), port register skew 0.457 ns (0.649 ns in runs/eco_04) | release run on 4b33bf0 (as runs/eco_05) |
 
 What is not met stands in `signoff/pending` with its figure and cause. The first floorplan put the working banks'
 write faces on the edge channels and kept the channels free, so its logic areas reached 77% after repair, its
