@@ -10,7 +10,8 @@ to DR-21 come from reading the runs of the first full pass (runs/route_03 to rou
 DR-22 to DR-31 from a reading of the new floorplan section against the rest of the specification, before its
 arrangements were routed. DR-32 comes from the overflow of the global route in runs/route_08, and DR-33 from the
 repair counts of runs/route_08 and runs/route_10, DR-34 from the router markers of runs/route_09 against the
-density of the rows, and DR-35 from the layers of runs/route_12's router markers.
+density of the rows, DR-35 from the layers of runs/route_12's router markers, and DR-36 from the clock legs of
+the release run's final layout (runs/tree_01).
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +331,18 @@ density of the rows, and DR-35 from the layers of runs/route_12's router markers
        once on that global route with every placed cell locked kept setup at -0.07 ns and left 153 nets over the
        rule by the global route's count, but raised the markers after round 2 from 36,777 to 41,440
        (runs/route_14, stopped there)
+   * - DR-36
+     - The tree stage balances the tree with clock wires estimated as met4, which gives the long trunk legs 56 to
+       61% of their routed capacitance (``channel1``: 0.313 pF against 0.557 pF). On the final layout the legs'
+       edges slow from about 0.55 to 0.75 to 1.0 ns, the clock gate copies that hang on them directly take up to
+       1.33 ns, and insertion reaches 3.761 ns with 0.955 ns of skew at ss_100C_1v60 (runs/route_12).
+     - high
+     - Open: balance on an estimate near the route's (met3 came to 0.454 pF, the global route to 0.512 pF), give
+       each gate copy a ``clkbuf_16`` driver and one level less below it. At the tree stage that tree balanced
+       at 2.858 to 3.221 ns (skew 0.362 ns) on the met3 estimate, where the flow's tree reads 2.894 to 3.290 ns
+       on the same estimate (runs/tree_01).
+     - the project's clock-tree check on the final layout at every corner
+     - open: not yet routed; the flow keeps its tree
    * - DR-31
      - The IR drop was sized at 1.60 V and shown at 1.80 V as the sign-off corner, and the currents were computed
        at the slow corner though they are largest at the fast one.
