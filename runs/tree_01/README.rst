@@ -52,7 +52,7 @@ latest sinks. The path to ``u_peak/res_data[29]_reg`` is: port 0.079, root buffe
 Trials at the tree stage
 ------------------------
 
-``trial.patch`` (against ``flow/are/cts.tcl`` and ``flow/lib/flow.tcl`` of this commit's parent) adds switches
+``trial.patch`` (against ``flow/are/cts.tcl`` and ``flow/lib/flow.tcl`` as they stand in this commit) adds switches
 to the tree stage that are off by default: ``CLK_RC_LAYER`` (the layer of the clock wire estimate),
 ``GATE_DRIVER`` (a ``clkbuf_16`` beside each gate copy drives its branch), ``GATE_BRANCH_FANOUT`` (pins per
 level above a gate's leaves, 6 in the flow), ``LEG_SPLIT`` (a ``clkbuf_16`` repeater at the middle of every leg
@@ -107,7 +107,38 @@ takes 0.1 to 0.25 ns off the latest branches, and the latest branch is then a re
 and the leg to the far taps take about 1.6 ns of every path, since the trunk starts at the southwest corner and
 the legs run up to 1.9 mm.
 
-PENDING_GRT
+At the global route
+-------------------
+
+v4 went on through the whole tree stage (its repair: setup +0.35 ns, hold +0.05 ns, as the flow's +0.37 ns)
+and the flow's global route stage, at one thread (``THREADS=1 CLK_RC_LAYER=met3 GATE_DRIVER=1
+GATE_BRANCH_FANOUT=16``, then ``flow/are/grt.tcl``). Clock figures are ``legs.tcl``'s with the global route's
+parasitics, one corner loaded; slack is the stage's own report, worst of the two corners it loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - runs/route_12 (the release run's ``grt.odb``)
+     - v4
+   * - overflow after the tree; setup, hold, TNS there
+     - 13; -3.17, -1.06, -314.43 ns
+     - 8; -1.85, -0.55, -250.54 ns
+   * - overflow after the stage's repair; setup, hold, TNS
+     - 553; -1.51, +0.05, -4.14 ns
+     - 384; -0.28, +0.10, -0.89 ns
+   * - ``clk`` insertion and skew at ss_100C_1v60, global-route parasitics
+     - 2.872 to 3.476 ns, skew 0.603 ns
+     - 2.822 to 3.381 ns, skew 0.559 ns
+   * - slew at the leg drivers (``channel0``, ``channel1``, ``channel2``, ``spine``, ``south``)
+     - 0.85, 0.85, 0.88, 0.67, 0.72 ns
+     - 0.83, 0.88, 0.90, 0.60, 0.70 ns
+
+On the global route v4 is 0.1 ns earlier at its latest sinks and 0.04 ns tighter, and the global route stage
+ends 1.2 ns better in setup with less overflow. Why setup gains that much was not read; the tree's latencies
+enter the port budgets, and the tree was balanced on the estimate that the repairs use. The final layout's figures
+rest on the detailed route and its diodes, which add capacitance that the global route does not see (runs/route_15
+takes v4 through the rest of the flow).
 
 Cause and what follows
 ----------------------
@@ -115,5 +146,5 @@ Cause and what follows
 The own check's miss is the tree's, not only the route's: it was balanced on clock wires estimated at about 60% of
 their routed capacitance, and its gates take the legs' slow edge directly. A tree balanced on the met3 estimate
 with a driver beside each gate copy and one level less under them (v4) starts the route at 3.221 ns and 0.362 ns,
-where the flow's tree starts at 2.820 ns and ends at 3.761 ns. Whether v4 holds 3.5 ns on a finished route was not
-seen: it needs a whole new route. The row ``check-clock-tree`` in ``signoff/pending`` names this cause (DR-36).
+where the flow's tree starts at 2.820 ns and ends at 3.761 ns. Whether v4 holds 3.5 ns on a finished route is
+the question of runs/route_15. The row ``check-clock-tree`` in ``signoff/pending`` names this cause (DR-36).
