@@ -315,7 +315,8 @@ the release run's final layout (runs/tree_01).
        overflow from 19 to 2,812 and more, on met4 over the macros. Open: lower the hot bins (the spine's north
        end, the transform's read selection, the register file beside bank 3) without moving logic across macros.
      - logic row density, bins over 80%, demand and overflow at global route after the tree
-     - open: runs/route_11
+     - open: runs/route_11; the cells that serve only the SRAM faces come to 20,873 um2, about 2.8 points of
+       the rows if all moved into the channels (runs/route_15)
    * - DR-35
      - The global router kept only 35% of met1's tracks and 30% of met2's free for pin access, and its guides laid
        the rows' local wiring on them. After round 4 of runs/route_12, 24,535 of the 33,224 router markers were
@@ -330,7 +331,8 @@ the release run's final layout (runs/tree_01).
        -1.51 to -0.26 ns, but no final layout is better than runs/route_12's (runs/route_13); 2,241 diodes put in
        once on that global route with every placed cell locked kept setup at -0.07 ns and left 153 nets over the
        rule by the global route's count, but raised the markers after round 2 from 36,777 to 41,440
-       (runs/route_14, stopped there)
+       (runs/route_14, stopped there) and after round 4 from 21,965 to 27,067; the antenna stage's router given
+       more rounds on runs/route_13's route took off 3% in round 2 and 4% in round 3 (runs/route_15)
    * - DR-36
      - The tree stage balances the tree with clock wires estimated as met4, which gives the long trunk legs 56 to
        61% of their routed capacitance (``channel1``: 0.313 pF against 0.557 pF). On the final layout the legs'

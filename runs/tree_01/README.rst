@@ -137,7 +137,7 @@ parasitics, one corner loaded; slack is the stage's own report, worst of the two
 On the global route v4 is 0.1 ns earlier at its latest sinks and 0.04 ns tighter, and the global route stage
 ends 1.2 ns better in setup with less overflow. Why setup gains that much was not read; the tree's latencies
 enter the port budgets, and the tree was balanced on the estimate that the repairs use. The final layout's figures
-rest on the detailed route and its diodes, which add capacitance that the global route does not see (runs/route_15
+rest on the detailed route and its diodes, which add capacitance that the global route does not see (runs/route_16
 takes v4 through the rest of the flow).
 
 Cause and what follows
@@ -147,4 +147,4 @@ The own check's miss is the tree's, not only the route's: it was balanced on clo
 their routed capacitance, and its gates take the legs' slow edge directly. A tree balanced on the met3 estimate
 with a driver beside each gate copy and one level less under them (v4) starts the route at 3.221 ns and 0.362 ns,
 where the flow's tree starts at 2.820 ns and ends at 3.761 ns. Whether v4 holds 3.5 ns on a finished route is
-the question of runs/route_15. The row ``check-clock-tree`` in ``signoff/pending`` names this cause (DR-36).
+the question of runs/route_16. The row ``check-clock-tree`` in ``signoff/pending`` names this cause (DR-36).
