@@ -404,3 +404,32 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 553 after the global route stage's repair
      - 15,933 routing and 6,314 GDS violations, 455 shorts; ECO 17,543, 8,048 and 414
      - 56,028 placed cells with 1,937 diodes; ECO 199 cells added, none moved
+   * - tree_01, tree stage
+     - the flow of 300410c with runs/tree_01/trial.patch, from the release run's ``scan_stitch.odb``, 1 thread
+     - the tree stage's balance, trials v0 to v8 (v4: met3 estimate, gate drivers, 16 pins a level under gates)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - v4: clk 2.858 to 3.221 ns, skew 0.362 ns on the met3 estimate (flow's tree: 2.894 to 3.290 ns on it)
+   * - tree_01, v4 to global route
+     - as above, then the flow's global route stage, 1 thread
+     - global route after the stage's repair
+     - -0.28 (flow: -1.51)
+     - -0.89 (flow: -4.14)
+     - +0.10 (flow: +0.05)
+     - 8 after the tree, 384 after repair (flow: 13 and 553)
+     - -
+     - clk 2.822 to 3.381 ns, skew 0.559 ns on the global route's parasitics (flow: 2.872 to 3.476, 0.603)
+   * - route_15
+     - route_14's g6c at 7 threads; route_13's g4 route through 5771159's antenna stage with
+       ``REPAIR_ROUTE_ROUNDS=7``
+     - detailed route rounds 0 to 4 (g6c), antenna stage rounds 0 to 3 (b1), both stopped
+     - -
+     - -
+     - -
+     - -
+     - g6c: 30,680 and 27,067 router markers after rounds 3 and 4 (g4: 25,607, 21,965); b1: 77,031, 60,129,
+       58,573, 55,972 after the antenna stage's rounds 0 to 3
+     - face logic 20,873 um2 (1,728 cells) besides 16,284 um2 of face registers
