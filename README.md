@@ -115,6 +115,19 @@ put in once, with every placed cell locked so that the legalizer moves only the 
 8.5 ns of setup; the router's markers after rounds 0 to 2 rose from 58,879, 38,290 and 36,777 to 62,735, 43,419
 and 41,440 (runs/route_14, stopped after round 2, so its later rounds and antenna stage were not seen).
 
+The router's later rounds on that diode route left 30,680 and 27,067 markers after rounds 3 and 4, 23% above
+the route without diodes (runs/route_15), and runs/route_13's antenna stage, given the router's rounds 2 and 3,
+took off only 3% and 4% (58,573 and 55,972); both were stopped. The cells that serve only the SRAM faces come to
+20,873 um2, about 2.8 points of the logic rows if all stood in the channels (runs/route_15, DR-34).
+
+The own clock-tree check's miss comes from the tree stage (runs/tree_01, DR-36): the tree was balanced on clock
+wires estimated as met4, which gives the trunk legs 56 to 61% of their routed capacitance, and the peak unit's
+clock gate copies hang on the legs and take their slow edge (1.33 ns through one gate on the final layout).
+Balanced on a met3 estimate, with a `clkbuf_16` beside each gate copy and one level less below it, the tree
+reads 2.858 to 3.221 ns at the tree stage and 2.822 to 3.381 ns (skew 0.559 ns) on the global route's
+parasitics, against 2.872 to 3.476 ns (0.603 ns) for the flow's tree, and the global route stage ends at -0.28 ns
+of setup with 384 overflow against -1.51 ns and 553. The flow keeps its tree until a final layout shows the change.
+
 The hand-off views (`make views`, `make eco-views`) now also hold the final database, the timing of each mode and
 corner, the IR drop of each rail and the global route's usage by layer, with maps. The integration notes
 (`doc/integration.rst`) describe the block for the engineer who instantiates it, and `doc/eco.rst` the
