@@ -140,6 +140,38 @@ enter the port budgets, and the tree was balanced on the estimate that the repai
 rest on the detailed route and its diodes, which add capacitance that the global route does not see (runs/route_16
 takes v4 through the rest of the flow).
 
+v4 on the diode global route
+----------------------------
+
+v4's tree database also went through the global route stage of runs/route_14's g6c (adjustments 0.6 on met1 and
+0.45 on met2, then diodes once with every placed cell locked), at 3 threads (c1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - g6c (runs/route_14, the flow's tree)
+     - c1 (v4)
+   * - overflow after the tree, after the stage's repair
+     - 2,710, 4,059
+     - 2,638, 4,131
+   * - diodes; nets over an antenna rule after them, by the global route's count
+     - 2,241; 153
+     - 2,214; 149
+   * - setup, hold, TNS after the diodes
+     - -0.07, -0.09, -0.07 ns
+     - -0.62, -0.02, -1.77 ns
+   * - ``clk`` insertion and skew at ss_100C_1v60, global-route parasitics
+     - not measured
+     - 2.705 to 4.104 ns, skew 1.399 ns, latest at ``u_dechirp/lane_phase[0][16]_reg``
+   * - slew at the ``channel2`` leg driver
+     - not measured
+     - 1.509 ns (0.896 ns on the flow's global route)
+
+On this global route the north channel's leg slows to 1.5 ns and its late sinks reach 4.1 ns. The leg runs
+through the spine's north end, which holds a third of this global route's overflow (runs/route_13), and its
+guides there were not read. v4 and the larger met1 and met2 adjustments do not go together as they stand.
+
 Cause and what follows
 ----------------------
 
