@@ -162,15 +162,17 @@ v4's tree database also went through the global route stage of runs/route_14's g
      - -0.07, -0.09, -0.07 ns
      - -0.62, -0.02, -1.77 ns
    * - ``clk`` insertion and skew at ss_100C_1v60, global-route parasitics
-     - not measured
+     - 2.900 to 4.052 ns, skew 1.152 ns, latest at ``u_peak/product[109]_reg``
      - 2.705 to 4.104 ns, skew 1.399 ns, latest at ``u_dechirp/lane_phase[0][16]_reg``
-   * - slew at the ``channel2`` leg driver
-     - not measured
-     - 1.509 ns (0.896 ns on the flow's global route)
+   * - slew at the ``channel2`` leg driver; pins on the ``channel2`` and ``channel0`` legs
+     - 1.461 ns; 27 and 33
+     - 1.509 ns; 27 and 33 (the flow's global route: 0.88 and 0.90 ns, 19 and 25 pins)
 
-On this global route the north channel's leg slows to 1.5 ns and its late sinks reach 4.1 ns. The leg runs
-through the spine's north end, which holds a third of this global route's overflow (runs/route_13), and its
-guides there were not read. v4 and the larger met1 and met2 adjustments do not go together as they stand.
+On both global routes with the larger adjustments the north channel's leg slows to about 1.5 ns and its late
+sinks pass 4 ns, whichever tree: the leg runs through the spine's north end, which holds a third of this global
+route's overflow (runs/route_13), and the diodes put on the global route hang 8 more pins on each long leg. Its
+guides there were not read. Neither the larger met1 and met2 adjustments nor diodes on the global route suit
+the trunk as it stands.
 
 Cause and what follows
 ----------------------
