@@ -433,3 +433,13 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - g6c: 30,680 and 27,067 router markers after rounds 3 and 4 (g4: 25,607, 21,965); b1: 77,031, 60,129,
        58,573, 55,972 after the antenna stage's rounds 0 to 3
      - face logic 20,873 um2 (1,728 cells) besides 16,284 um2 of face registers
+   * - tree_01, c1
+     - the v4 tree through route_14's g6c global route stage (0.6 and 0.45 on met1 and met2, diodes once), 3 threads
+     - global route with 2,214 diodes
+     - -0.62
+     - -1.77
+     - -0.02
+     - 2,638 after the tree, 4,131 after repair
+     - -
+     - 149 antenna nets by the global route's count; ``channel2`` leg at 1.509 ns, clk to 4.104 ns (g6c: 1.461,
+       4.052)
