@@ -344,7 +344,9 @@ the release run's final layout (runs/tree_01).
        at 2.858 to 3.221 ns (skew 0.362 ns) on the met3 estimate, where the flow's tree reads 2.894 to 3.290 ns
        on the same estimate (runs/tree_01).
      - the project's clock-tree check on the final layout at every corner
-     - open: not yet routed; the flow keeps its tree
+     - open: on a final layout from the flow of record with that tree, 3.594 ns and skew 0.657 ns at
+       ss_100C_1v60 against 3.786 and 0.981 ns on the same extraction, and setup -0.858 against -3.158 ns
+       (runs/route_16); not yet the flow's tree
    * - DR-31
      - The IR drop was sized at 1.60 V and shown at 1.80 V as the sign-off corner, and the currents were computed
        at the slow corner though they are largest at the fast one.

@@ -443,3 +443,14 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - -
      - 149 antenna nets by the global route's count; ``channel2`` leg at 1.509 ns, clk to 4.104 ns (g6c: 1.461,
        4.052)
+   * - route_16
+     - the v4 tree of tree_01 through the flow of record (route to round 4, antenna stage), 8 threads; scratch
+       checkout of 300410c with tree_01's patch
+     - final layout, GDS, the sign-off command and the own clock-tree check; not taken into the flow
+     - -0.858 (31 endpoints)
+     - -8.85
+     - -0.019 at tt_025C_1v80, -0.027 at ff_n40C_1v95 (``prdata[18]``)
+     - 384 after the global route stage's repair
+     - 31,508 router markers after round 4, 41,974 after the antenna stage; 16,355 routing and 6,442 GDS
+       violations, 410 shorts
+     - 2,137 diodes, 56 antenna nets; clk 3.594 ns and skew 0.657 ns at ss (route_12: 3.786 and 0.981 ns)

@@ -180,5 +180,7 @@ Cause and what follows
 The own check's miss is the tree's, not only the route's: it was balanced on clock wires estimated at about 60% of
 their routed capacitance, and its gates take the legs' slow edge directly. A tree balanced on the met3 estimate
 with a driver beside each gate copy and one level less under them (v4) starts the route at 3.221 ns and 0.362 ns,
-where the flow's tree starts at 2.820 ns and ends at 3.761 ns. Whether v4 holds 3.5 ns on a finished route is
-the question of runs/route_16. The row ``check-clock-tree`` in ``signoff/pending`` names this cause (DR-36).
+where the flow's tree starts at 2.820 ns and ends at 3.761 ns. On a final layout from the flow of record
+(runs/route_16) it reads 3.594 ns and 0.657 ns against runs/route_12's 3.786 and 0.981 ns on the same extraction,
+still over both limits, with setup at -0.858 ns against -3.158 ns. The row ``check-clock-tree`` in
+``signoff/pending`` names this cause (DR-36).

@@ -126,7 +126,12 @@ clock gate copies hang on the legs and take their slow edge (1.33 ns through one
 Balanced on a met3 estimate, with a `clkbuf_16` beside each gate copy and one level less below it, the tree
 reads 2.858 to 3.221 ns at the tree stage and 2.822 to 3.381 ns (skew 0.559 ns) on the global route's
 parasitics, against 2.872 to 3.476 ns (0.603 ns) for the flow's tree, and the global route stage ends at -0.28 ns
-of setup with 384 overflow against -1.51 ns and 553. The flow keeps its tree until a final layout shows the change.
+of setup with 384 overflow against -1.51 ns and 553. Taken through the rest of the flow of record (runs/route_16),
+that tree gave a final layout with setup at -0.858 ns (31 endpoints) against -3.158 ns, the clocks' skew at
+0.626 ns against 0.934 ns, and the own check at 3.594 ns and 0.657 ns at ss_100C_1v60 against 3.786 and
+0.981 ns on the same extraction, still over both limits; its routing, DRC and antenna counts are 2 to 8% higher
+(16,355, 6,442 and 56), LVS finds 45 fewer shorts, and hold misses by up to 27 ps. The ECO revision was not built
+on it and no release run has used it, so the flow keeps its tree and runs/route_12 stays the layout of record.
 
 The hand-off views (`make views`, `make eco-views`) now also hold the final database, the timing of each mode and
 corner, the IR drop of each rail and the global route's usage by layer, with maps. The integration notes
