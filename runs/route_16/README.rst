@@ -100,7 +100,11 @@ With only the tree changed, setup improves by 2.3 ns and the clocks' skew by a t
 insertion at ss_100C_1v60 comes 0.19 ns nearer its limit, still 0.094 ns over, with 0.057 ns of skew over. The
 route is as unfinished as runs/route_12's (2 to 3% more router and DRC violations, 4 more antenna nets, 45 fewer
 shorts), and hold is 5 to 39 ps worse on the same two paths, bank 3's read address now also missing at
-ss_100C_1v60. The latest sink at ss_100C_1v60 is ``u_peak/eval_continue_reg``; its clock path was not read.
+ss_100C_1v60. The latest sink at ss_100C_1v60, ``u_peak/eval_continue_reg``, hangs behind
+the same gate copy as runs/route_12's (``u_peak/u_clock_gate.u_cell_clone4``, on the ``channel1`` leg): port
+0.080, root buffer 0.526, leg 1.033 (0.688 pF on 33 pins, the antenna stage's diodes among them, slew 1.033 ns),
+balance pad 0.820 on that edge, gate 0.336, gate driver 0.440, leaf 0.359 ns. The gate now costs little; the leg
+and the first cell after it take 1.85 ns, so the next step on the tree is the legs' load.
 
 Not taken into the flow in this run: the ECO revision was not built on this base, and no ``make signoff`` from a
 clean checkout has run with the tree. Taking it needs the tree's switches as the flow's settings (met3 clock
