@@ -35,9 +35,9 @@ the base's final layout from the flow of c3afef0 (runs/route_12) and of the ECO 
 | Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 56,028 placed with 1,937 diodes | release run on 4b33bf0 (as runs/route_12) |
 | RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants; with the draw's seed 2, 27 of 30 and 16 of 20 (bars 26 and 14) | release run on 4b33bf0 (as runs/route_12); seed 2 by the commands of doc/verification.rst at 0219e73 |
 | Gate-level bench, equivalence | pass | pass on the final netlist | release run on 4b33bf0 (as runs/route_12) |
-| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -3.158 ns, 52 endpoints, TNS -26.23 ns, with parasitics extracted from the unfinished route (miss); -1.51 ns at global route after the stage's repair | release run on 4b33bf0 (as runs/route_12) |
+| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -3.158 ns, 52 endpoints, TNS -26.23 ns, with parasitics extracted from the unfinished route (miss); -1.51 ns at global route after the stage's repair; -0.858 ns (31 endpoints) with the trial tree of runs/tree_01, outside the flow | release run on 4b33bf0 (as runs/route_12); trial tree: runs/route_16 on 300410c with runs/tree_01's patch |
 | Hold at every corner | >= 0 | -0.014 ns at tt_025C_1v80 and -0.003 ns at ff_n40C_1v95, bank 3's read address, 3 and 2 endpoints (miss) | release run on 4b33bf0 (as runs/route_12) |
-| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.761 ns and 0.955 ns at ss with the hand-off SPEF of the final layout (miss); 2.044 and 0.489 ns at tt, 1.293 and 0.281 ns at ff | `make signoff-own` in the release run on 4b33bf0 (as runs/route_12) |
+| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.761 ns and 0.955 ns at ss with the hand-off SPEF of the final layout (miss); 2.044 and 0.489 ns at tt, 1.293 and 0.281 ns at ff; with the trial tree of runs/tree_01, outside the flow, 3.594 and 0.657 ns at ss on the command's SPEF (3.786 and 0.981 ns for the release layout on it) | `make signoff-own` in the release run on 4b33bf0 (as runs/route_12); trial tree: runs/route_16 on 300410c with runs/tree_01's patch |
 | Port register skew | 0.5 ns | 0.457 ns at ss (pass; the clocks check passes) | release run on 4b33bf0 (as runs/route_12) |
 | Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,271 um2) | floorplan check in the release run on 4b33bf0 (as 71c024d, runs/route_07) |
 | Routing on met1 to met5 | no overflow, clean | 553 global-route overflow after the global route stage's repair; 33,224 router markers after round 4, 41,991 after the antenna repair's round 1; 15,933 violations by the command (miss) | release run on 4b33bf0 (as runs/route_12) |
