@@ -83,7 +83,7 @@ if {![get_property [get_clocks clk] is_propagated]} {
 # A SPEF name may hold {corner}. Without one the wires are estimated from placement, with the flow's layers.
 source $kit_platform/setRC.tcl
 set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
+set_wire_rc -clock -layer met3
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     set spef [string map [list "{corner}" $corner] $::env(CLOCK_SPEF)]
     if {![file exists $spef]} {

@@ -215,6 +215,10 @@ foreach {root legs_of_root} {south {south spine} west {west channel*}} {
 # leaf_span um, so that every leaf net is short and every level has about the same load.
 set leaf_fanout 24
 set branch_fanout 6
+# A clock gate's branch takes 16 pins a level, so that the gated registers sit fewer levels below the gate, and
+# the gate drives a single clkbuf_16 beside it, not the branch itself (runs/tree_01: a gate copy on a leg drove
+# its branch with a 1.33 ns edge).
+set gate_branch_fanout 16
 set leaf_span 80.0
 set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 
@@ -351,7 +355,16 @@ foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     set loads [lsearch -all -inline -not [lmap iterm [$gated getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] {}]
     note_path $leg $location $loads
+    set tap_branch_fanout $::branch_fanout
+    set ::branch_fanout $::gate_branch_fanout
     set levels [leaf_tree $gated clk_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]]
+    set ::branch_fanout $tap_branch_fanout
+    set driver_name clk_gdrv_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+    set driver_net [clock_net $driver_name]
+    set gclk [$gate findITerm GCLK]
+    $gclk disconnect
+    $gclk connect $driver_net
+    clock_buffer $trunk_master $driver_name $location $driver_net $gated
     lappend branches $clock
     puts [format "cts: gate %-21s %4d pins, %d levels, on leg %s" [$gate getName] [llength $loads] $levels $leg]
 }

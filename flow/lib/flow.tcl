@@ -21,11 +21,13 @@ proc flow_read_lef {} {
     }
 }
 
-# Layer parasitics of the platform, with signal wires estimated on met2 and clock wires on met4
+# Layer parasitics of the platform, with signal wires estimated on met2 and clock wires on met3. The clock
+# trunk legs route mostly on met3 beside the SRAMs; estimated as met4 they read 56 to 61% of their routed
+# capacitance and the tree was balanced short of them (runs/tree_01).
 proc flow_set_rc {} {
     source $::kit_platform/setRC.tcl
     set_wire_rc -signal -layer met2
-    set_wire_rc -clock -layer met4
+    set_wire_rc -clock -layer met3
 }
 
 # Layer adjustments are left out of placement, where the placer would inflate cells by them
