@@ -339,14 +339,15 @@ the release run's final layout (runs/tree_01).
        edges slow from about 0.55 to 0.75 to 1.0 ns, the clock gate copies that hang on them directly take up to
        1.33 ns, and insertion reaches 3.761 ns with 0.955 ns of skew at ss_100C_1v60 (runs/route_12).
      - high
-     - Open: balance on an estimate near the route's (met3 came to 0.454 pF, the global route to 0.512 pF), give
-       each gate copy a ``clkbuf_16`` driver and one level less below it. At the tree stage that tree balanced
-       at 2.858 to 3.221 ns (skew 0.362 ns) on the met3 estimate, where the flow's tree reads 2.894 to 3.290 ns
-       on the same estimate (runs/tree_01).
+     - Balance on an estimate near the route's (met3 came to 0.454 pF, the global route to 0.512 pF), give
+       each gate copy a ``clkbuf_16`` driver and 16 pins a level below it: the flow's tree since 6e7afb4. At the
+       tree stage it balances at 2.858 to 3.221 ns (skew 0.362 ns) on the met3 estimate, where the earlier tree
+       reads 2.894 to 3.290 ns on the same estimate (runs/tree_01).
      - the project's clock-tree check on the final layout at every corner
-     - open: on a final layout from the flow of record with that tree, 3.594 ns and skew 0.657 ns at
-       ss_100C_1v60 against 3.786 and 0.981 ns on the same extraction, and setup -0.858 against -3.158 ns
-       (runs/route_16); not yet the flow's tree
+     - open: on the final layout with that tree, 3.594 ns and skew 0.657 ns at ss_100C_1v60 against 3.786 and
+       0.981 ns on the same extraction, and setup -0.858 against -3.158 ns (runs/route_16); the latest sink sits
+       behind a balance pad on the ``channel1`` leg, whose routed load (0.688 pF, 1.033 ns of slew) makes the pad
+       take 0.820 ns
    * - DR-31
      - The IR drop was sized at 1.60 V and shown at 1.80 V as the sign-off corner, and the currents were computed
        at the slow corner though they are largest at the fast one.

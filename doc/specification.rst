@@ -687,8 +687,13 @@ pins hangs on its nearest tap, so the SRAMs are clocked with the registers aroun
 their own. Below each tap, a leaf tree of ``clkbuf_8`` splits its pins by recursive bisection until a buffer
 drives at most 24 pins within 80 um. ``clkbuf_16`` leaves, as first built, took about 8,000 um2 more of the
 crowded logic rows for no gain in skew (runs/route_08). The root, leg and tap nets are routed at twice the minimum
-spacing on met3 to met5; the nets below the taps keep the default rule. The peak unit's clock gate is copied once for each group of about 120 nearby registers, and every
-copy starts a short tree of its own.
+spacing on met3 to met5; the nets below the taps keep the default rule. The peak unit's clock gate is copied once
+for each group of about 120 nearby registers. Each copy hangs on its nearest leg, drives a single ``clkbuf_16``
+beside it, and that buffer starts a short tree of its own with up to 16 pins a level, so that the gated registers
+sit fewer levels below the gate than the taps' registers below a tap. While the tree is built and balanced, and
+until the route is extracted, clock wires are estimated with met3's resistance and capacitance, the layer on
+which the legs run beside the SRAMs; met4's figures gave 56 to 61% of the legs' routed capacitance and a tree
+balanced short of its routed delays (runs/tree_01).
 
 The longest planned clock path is about 2.9 mm of wire. Branches that arrive early get ``clkbuf_2`` pads ahead of
 their head pin, until every branch lies within 60 ps of the latest one's mean arrival at ss_100C_1v60. The tree is

@@ -446,7 +446,8 @@ unless a column says otherwise; a dash means the stage did not produce the figur
    * - route_16
      - the v4 tree of tree_01 through the flow of record (route to round 4, antenna stage), 8 threads; scratch
        checkout of 300410c with tree_01's patch
-     - final layout, GDS, the sign-off command and the own clock-tree check; not taken into the flow
+     - final layout, GDS, the sign-off command (``--record`` in a second run, for runs/signoff.csv) and the own
+       clock-tree check; its tree is the flow's since 6e7afb4
      - -0.858 (31 endpoints)
      - -8.85
      - -0.019 at tt_025C_1v80, -0.027 at ff_n40C_1v95 (``prdata[18]``)
@@ -454,3 +455,12 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 31,508 router markers after round 4, 41,974 after the antenna stage; 16,355 routing and 6,442 GDS
        violations, 410 shorts
      - 2,137 diodes, 56 antenna nets; clk 3.594 ns and skew 0.657 ns at ss (route_12: 3.786 and 0.981 ns)
+   * - eco_06
+     - 6e7afb4's ECO script (as eco_05's) on route_16's base, 4 threads; sign-off at 6 threads with ``--record``
+     - ECO, GDS, the sign-off command (SIGNOFF OPEN) and the own clock-tree check on the command's SPEF
+     - -0.872 (34 endpoints)
+     - -9.18
+     - -0.020 at tt_025C_1v80, -0.028 at ff_n40C_1v95 (``prdata[18]``)
+     - -
+     - 17,652 routing and 8,197 GDS violations, 383 shorts, 2 wires at a 32x512 SRAM edge; clocks check passes
+     - 198 cells added, none moved; 67 antenna nets; clk 3.987 ns and skew 1.050 ns at ss
