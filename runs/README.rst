@@ -464,3 +464,22 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - -
      - 17,652 routing and 8,197 GDS violations, 383 shorts, 2 wires at a 32x512 SRAM edge; clocks check passes
      - 198 cells added, none moved; 67 antenna nets; clk 3.987 ns and skew 1.050 ns at ss
+   * - tree_02, gbal
+     - runs/tree_02/gbal.tcl on the global route stage's database of 6e7afb4 (the release run's), 1 thread
+     - the balance pads set again on the repaired global route, incremental global route
+     - -0.43 at global route
+     - -
+     - +0.08 at global route
+     - -
+     - -
+     - 33 pads taken off, 1 added; clk 2.864 to 3.280 ns, skew 0.416 ns on the global route (before: 2.822 to
+       3.381, 0.559)
+   * - tree_02, final
+     - gbal's database through 6e7afb4's route, antenna, extraction, post-route and finish stages, 7 threads
+     - final layout and GDS; the own clock-tree check on the flow's extraction; no sign-off run
+     - -1.62 extracted (release run's layout: -0.84)
+     - -24.08
+     - -0.17 extracted
+     - -
+     - 30,959 router markers after round 4, 41,157 after the antenna stage
+     - clk 3.595 ns, skew 0.850 ns at ss (release run's layout: 3.574 and 0.632 ns on its own extraction)

@@ -1,0 +1,106 @@
+Clock tree: the balance set again on the global route
+=====================================================
+
+On runs/route_16's final layout (the flow's tree since 6e7afb4) the own clock-tree check misses at ss_100C_1v60
+by 0.094 ns of insertion (3.594 ns) and 0.057 ns of skew (0.657 ns). The latest sink sits behind a balance pad on
+the ``channel1`` leg, which the tree stage had put there on its placement estimate. This record tries to set the
+balance pads again on a global route's parasitics, where the legs carry nearer their routed load. The flow is
+unchanged by it.
+
+First trial: global routes inside the tree stage
+------------------------------------------------
+
+A switch in a scratch copy of ``flow/are/cts.tcl`` (6e7afb4) ran a global route of the whole design after the
+tree stage's balance, read the branches' mean arrivals with ``estimate_parasitics -global_routing``, took off pads
+from branches later than the latest branch without its pads and added pads to the early ones, legalized, and
+routed again for a second round, at 1 thread from the release run's ``scan_stitch.odb``.
+
+- Round 0, before its changes: 2.697 to 3.501 ns, skew 0.804 ns on that global route (the stage's placement
+  estimate gave 2.858 to 3.221 ns). The latest branches without pads were two ``channel0`` taps with many pins
+  (``clk_tap_channel0_7``, 179 pins, mean 3.346 ns; ``clk_tap_channel0_10``, 282 pins, 3.299 ns), which set the
+  target; 8 pads came off and 93 went in.
+- Round 1, on a second global route in the same session: 3.052 to 3.920 ns, skew 0.868 ns, with the same two taps
+  0.4 ns later though nothing changed on them. The estimate then warned of missing routes on over 1,000 pins
+  (EST-0026), so the second route's figures do not hold, and the round's first new pad stopped the session with
+  EST-0104 (inconsistent parasitics state). The trial was not taken further.
+
+The same branches read differently on the global route stage's repaired route (below): the two ``channel0`` taps
+at 2.95 to 2.97 ns at their latest sink, the padded ``channel2`` and ``south`` taps latest. A global route before
+the stage's repair is no guide to the route that the router follows.
+
+Second trial: the balance on the repaired global route
+------------------------------------------------------
+
+``gbal.tcl`` opens the global route stage's database (its repaired global route, with the guides that the router
+follows), reads each branch's mean arrival and its pads' delays there, and sets the target at the latest branch
+without its pads. A branch later than the target by more than 0.06 ns loses pads from its head, while the pad
+it loses takes at least half its excess; an earlier one gains ``clkbuf_2`` pads at 0.25 ns each. Only the new
+pads are legalized (every other cell is locked), and an incremental global route takes the changed nets. It ran
+at 1 thread on the release run's ``grt.odb`` of 6e7afb4 (the same database as runs/route_16's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ss_100C_1v60, global-route parasitics
+     - the global route stage's database
+     - after ``gbal.tcl``
+   * - clk insertion, skew (flip-flops and SRAM clock pins)
+     - 2.822 to 3.381 ns, 0.559 ns
+     - 2.864 to 3.280 ns, 0.416 ns
+   * - latest sink
+     - ``u_regs/core_alive_reg``
+     - ``u_peak/res_data[29]_reg``
+   * - pads
+     - -
+     - 33 taken off, 1 added; target 3.101 ns
+   * - worst setup, worst hold (both corners)
+     - -0.28 ns, +0.10 ns
+     - -0.43 ns, +0.08 ns
+
+The latest branches on the repaired route were padded taps of the ``channel2`` and ``south`` legs (3 to 5 pads
+each, means 3.27 to 3.37 ns, of which 0.86 to 1.22 ns in their pads): on the route, the pads that the tree stage
+counted on its placement estimate overshoot. Setup loses 0.15 ns, since the repair before had been made with the
+earlier clock arrivals.
+
+On to the final layout
+----------------------
+
+``gbal.tcl``'s database went on through the flow of 6e7afb4 in a scratch checkout at 7 threads: the route stage
+to round 4, the antenna stage to round 1, extraction, the post-route stage without repair, finishing and GDS.
+Its clock was measured by the project's clock-tree check on the flow's own extraction (``fix_CORNER.spef``), and
+the release run's layout of 6e7afb4 (runs/release_1.1, the same as runs/route_16) on its own SPEF of the same
+stage. The sign-off command was not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - the release run's layout of 6e7afb4
+     - this trial
+   * - router markers after rounds 0 to 4; after the antenna stage's rounds 0 and 1
+     - 67,414, 59,278, 56,237, 38,385, 31,508; 56,759, 41,974
+     - 67,530, 58,889, 55,567, 37,815, 30,959; 55,029, 41,157
+   * - nets over an antenna rule after the antenna stage (flow's count)
+     - 56
+     - 56
+   * - extracted, both corners: worst setup, worst hold, TNS
+     - -0.84, 0.00, -8.32 ns
+     - -1.62, -0.17, -24.08 ns
+   * - own clock-tree check, ss_100C_1v60, flow's extraction
+     - 3.574 ns at ``u_peak/eval_continue_reg``, skew 0.632 ns
+     - 3.595 ns at ``u_xform/lanes[0].u_bfly/t_re_sum_3[11]_reg``, skew 0.850 ns, earliest 2.746 ns at
+       ``u_xform/bank_p0_wdata[64]_reg``
+   * - own clock-tree check, ff_n40C_1v95, flow's extraction
+     - -
+     - 1.275 ns, skew 0.272 ns
+
+The balance on the global route did not carry to the final layout: insertion stays 0.095 ns over its limit, skew
+grows by 0.22 ns, and setup and hold, repaired before against the earlier arrivals, lose 0.78 and 0.17 ns. Taking
+pads off a branch moves all its pins, and the early pins of a wide branch become the block's earliest; the global
+route, which had read 0.416 ns of skew, is again no guide to the extracted route. The tt_025C_1v80 check could not
+run, since the flow extracts only ss_100C_1v60 and ff_n40C_1v95 (its line ``MISS parasitics``).
+
+With runs/route_12 (the tree balanced on a met4 estimate) and runs/route_16 (on a met3 estimate with gate
+drivers), this is the third attempt on the own check's miss at ss_100C_1v60. What limits it is the trunk legs'
+load: the ``channel1`` leg carries 0.688 pF with a 1.033 ns edge, and every cell on such an edge, a balance pad
+first, is slow and varies with the route. The flow is unchanged.
