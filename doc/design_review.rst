@@ -347,7 +347,8 @@ the release run's final layout (runs/tree_01).
      - open: on the final layout with that tree, 3.594 ns and skew 0.657 ns at ss_100C_1v60 against 3.786 and
        0.981 ns on the same extraction, and setup -0.858 against -3.158 ns (runs/route_16); the latest sink sits
        behind a balance pad on the ``channel1`` leg, whose routed load (0.688 pF, 1.033 ns of slew) makes the pad
-       take 0.820 ns
+       take 0.820 ns; pads set again on the repaired global route gave 3.595 ns and 0.850 ns on the final layout
+       against 3.574 and 0.632 ns on the same extraction (runs/tree_02); three attempts, the legs' load limits it
    * - DR-31
      - The IR drop was sized at 1.60 V and shown at 1.80 V as the sign-off corner, and the currents were computed
        at the slow corner though they are largest at the fast one.

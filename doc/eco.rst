@@ -7,9 +7,10 @@ a range line whose intensity sum LS is above 2^e is left out of the cross-spectr
 the contrast sums. The exponent resets to 0, which turns the rule off, so the revision behaves as the base until
 software sets it. The interface document gives the field, and the specification the rule.
 
-The revision is the base's routed database with 199 cells added by a script (runs/eco_05, on the base of
-runs/route_12; 169 on the first floorplan's base, runs/eco_01). Macros, pins, the grid and the clock
-tree are the base's (the tree gains six buffers under one new pin of a branch net), every base cell keeps its place, and the base's RTL and scripts stay as they are, so ``make``
+The revision is the base's routed database with 198 cells added by a script (runs/eco_06, on the base of
+runs/route_16; 199 on the runs/route_12 base, runs/eco_05, and 169 on the first floorplan's base, runs/eco_01).
+Macros, pins, the grid and the clock tree are the base's (the tree gains five buffers under one new pin of a
+branch net), every base cell keeps its place, and the base's RTL and scripts stay as they are, so ``make``
 still rebuilds the base unchanged. The integration notes list what the chip sees as the same and as different.
 
 Building it
@@ -57,8 +58,9 @@ Proof
 
 ``make signoff`` runs ``signoff run signoff/are_eco.toml -D build=build/are_eco -D base=build/are``. The
 configuration includes the base's locked limits and adds a ``[frozen]`` table on the base's final database and a
-goal on the cells added and moved. Every check below passed in the sign-off run of runs/eco_05, on the new
-floorplan's base, as it did in ``make signoff`` of d3cfbd9 on the first one (runs/eco_01).
+goal on the cells added and moved. Every check below passed in the sign-off run of runs/eco_06, on the base of
+runs/route_16, as it did in runs/eco_05 on the runs/route_12 base and in ``make signoff`` of d3cfbd9 on the first
+floorplan's (runs/eco_01).
 
 .. list-table::
    :header-rows: 1
@@ -72,21 +74,22 @@ floorplan's base, as it did in ``make signoff`` of d3cfbd9 on the first one (run
      - the final netlist against the patched RTL itself
    * - ``frozen``
      - pins, pin order, outline, placement and clock tree against the base, the seven new clock sinks and the
-       six new clock buffers excepted: no change, and 199 cells added, none moved, removed or resized
+       five new clock buffers excepted: no change, and 198 cells added, none moved, removed or resized
    * - ``goals``
-     - the cells added and moved, at most 250: 199
+     - the cells added and moved, at most 250: 198
    * - ``bench``, ``gatesim``, ``coverage``, ``mutants``
      - the patched bench's twelve runs on the patched RTL and on the netlists
 
 Both equivalence checks hold ``scan_en`` and ``scan_mode`` at 0. The scan path is checked instead by
 ``make check-scan``, which shifts through all eight chains of the ECO's final netlist; it passed on the databases
-of runs/eco_01 to runs/eco_05.
+of runs/eco_01 to runs/eco_05 and on the same layout as runs/eco_06's in the release run of 6e7afb4
+(runs/release_1.1).
 
 Added cells
 ===========
 
-The cells are counted by kind from ``build/are_eco/gates_stat.txt`` and the script's log of runs/eco_05 (165
-cells of the gates, 199 after the repair of the new nets and the clock buffers).
+The cells are counted by kind from ``build/are_eco/gates_stat.txt`` and the script's log of runs/eco_06 (165
+cells of the gates, 198 after the repair of the new nets and the clock buffers).
 
 .. list-table::
    :header-rows: 1
@@ -110,11 +113,11 @@ cells of the gates, 199 after the repair of the new nets and the clock buffers).
      - 28 (4 on the first floorplan's base)
      - added on the new nets after placement
    * - clock buffers
-     - 6
+     - 5
      - ``clkbuf_8``: one on the CTRL leaf's branch net, and under it one leaf for each group of exponent
-       flip-flops within 60 um (five groups)
+       flip-flops within 60 um (four groups of 1, 2, 1 and 2)
    * - Total
-     - 199
+     - 198
      -
 
 The 158 cells of the mapped gates are the middle three rows. Each new flip-flop shares the reset and scan enable
@@ -124,10 +127,11 @@ group within 60 um, under one more buffer on the branch net of their neighbour's
 clock pins saw 240.7 ps of slew at tt_025C_1v80 against 150 ps (runs/eco_02), and on one leaf buffer at their
 middle 6 pins saw 212 ps (runs/eco_03, first run). With each group's leaf on the branch net itself, the branch's
 extra wire made the neighbour's leaf later, and a base port register moved over the port register skew limit
-(runs/eco_04: 0.649 ns against 0.5 ns); with one pin on the branch the base's 0.457 ns holds (runs/eco_05). The six exponent bits enter the scan
-chain just ahead of ``cfg_max_iter[0]`` and ``line_excluded`` just ahead of ``line_sum[0]``, both in chain 2. The
-gates sit in free sites round the line sum's registers in the spine, and 257 nets were routed again
-(runs/eco_05, whose ``eco_cells.png`` shows the new cells; 227 in runs/eco_01).
+(runs/eco_04: 0.649 ns against 0.5 ns); with one pin on the branch the base's port register skew holds (0.457 ns
+on the runs/route_12 base, runs/eco_05, and 0.325 ns on the runs/route_16 base, runs/eco_06). The six exponent
+bits enter the scan chain just ahead of ``cfg_max_iter[0]`` and ``line_excluded`` just ahead of ``line_sum[0]``,
+both in chain 2. The gates sit in free sites round the line sum's registers in the spine, and 256 nets were routed
+again (runs/eco_06; 257 in runs/eco_05, whose ``eco_cells.png`` shows the new cells, and 227 in runs/eco_01).
 
 Seven flip-flops
 ----------------
@@ -152,8 +156,8 @@ masks of 24 places (above, at and below e), take the AND of each with LS and red
 exponent of 24 or more must exclude nothing, and 0 must turn the rule off. The comparison is costly even as
 written in the RTL. The patched RTL's own synthesis, which maps ``line_sum > 2^e`` directly, grows the correlate
 unit by 99 cells, from 7,560 to 7,659 (``synth_stat.txt`` of ``build/are_eco`` against that of ``build/are``). The
-gates use the mask form because the masks are static during a run, so LS passes only the ANDs and the OR trees, which
-halves its depth (2.28 ns against 3.92 ns in the kit's slow cells without wires, runs/eco_01, attempt 2).
+gates use the mask form because the masks are static during a run, so LS passes only the ANDs and the OR trees,
+which halves its depth (2.28 ns against 3.92 ns in the kit's slow cells without wires, runs/eco_01, attempt 2).
 
 The new field also needs its own terms in the register file. Six multiplexers load it from a ``CTRL`` write, six
 OR terms put it on the read data, and a decode of a ``CTRL`` access is built from the access state, the direction,
@@ -161,21 +165,22 @@ the ten-bit word offset and ``busy``.
 
 Finally, the gates are mapped for delay like the base, since the test joins the accumulate enable's path to the
 banks. The mapping buffers and sizes the nets, which gives the 19 buffers and inverters, and the repair after
-placement adds 29 more buffers on the new floorplan's base (four on the first floorplan's).
+placement adds 28 more buffers on the runs/route_16 base (runs/eco_06; four on the first floorplan's).
 
 What stays open
 ===============
 
 The revision inherits every miss of the base, so it is not signed off either. Its sign-off run ends
-``SIGNOFF OPEN`` for ``are_eco`` with the base's seven open checks, each under its row in ``signoff/pending``,
-and the record runs/eco_05 compares every figure with runs/eco_04 and the base's (runs/route_12). Its clocks
-check passes. The change itself adds the following.
+``SIGNOFF OPEN`` for ``are_eco`` with the base's six open checks, each under its row in ``signoff/pending``,
+and the record runs/eco_06 compares every figure with runs/eco_05 and gives the base's (runs/route_16). Its
+clocks check passes. The change itself adds the following.
 
-- Setup at ss_100C_1v60 misses on the base's dechirp path by 3.170 ns, at 59 endpoints against the base's 52,
-  and hold at tt_025C_1v80 by 0.015 ns on the base's bank 3 read address (the base: 0.014 ns).
-- The change adds no antenna diodes, and its nets were not repaired for antennas, so 57 nets break an antenna
-  rule against the base's 52.
-- The nets routed again add router markers: the GDS has 8,048 DRC violations against the base's 6,314, and two
+- Setup at ss_100C_1v60 misses on the base's path from the butterfly to working bank 0's write data by 0.872 ns,
+  at 34 endpoints against the base's 31, and hold at tt_025C_1v80 by 0.020 ns on the base's bank 3 read address
+  (the base: 0.019 ns).
+- The change adds no antenna diodes, and its nets were not repaired for antennas, so 67 nets break an antenna
+  rule against the base's 56.
+- The nets routed again add router markers: the GDS has 8,197 DRC violations against the base's 6,442, and two
   routed-again wires touch a 32x512 SRAM master's inner met2 and met4 at its edge.
 - No bench case reaches a line sum of exactly 2^e, so the bench cannot tell ``>`` from ``>=`` there. The model's
   own test covers that case, and the equivalence checks prove the netlist equal to the RTL for it.

@@ -10,22 +10,27 @@ specified in the specification and the interface document.
 
 Neither revision is signed off. The base's detailed route is not finished, so its GDS still has DRC violations
 and shorts, and setup at ss_100C_1v60 misses (see Status). The base's figures below come from the layout of
-record, the final layout of the current floorplan with a buffer at the signal ports, and its sign-off run
-(runs/route_12), and its hand-off views are written from that database. It has the floorplan, pins, grid,
-placement, clock tree and scan chains of runs/route_09, which had no port buffers. The figures of ``are_eco`` are
-those of runs/eco_05, built on the runs/route_12 base by the current ECO script, and its hand-off views were
-written from that database; figures marked runs/eco_02 to runs/eco_04 come from earlier forms of the change's
-clock buffers, and those marked runs/eco_01 were built on the first floorplan. Each figure names the run that
-gave it, so that it can be replaced when the block is rebuilt.
+record, the final layout of the current floorplan with a buffer at the signal ports and the clock tree that the
+flow builds since 6e7afb4, and its sign-off run (runs/route_16). The release run of 6e7afb4 (runs/release_1.1)
+rebuilt the same layout from a clean checkout, with a final DEF and netlist identical to runs/route_16's, and the
+base's hand-off views are written from its database. The layout has the floorplan, pins, grid, placement and scan
+chains of runs/route_09, which had no port buffers, and differs from the earlier layout of record (runs/route_12)
+only in its clock tree. The figures of ``are_eco`` are those of runs/eco_06, built on the runs/route_16 base by
+the current ECO script. The release run built the same ECO layout (its final DEF and netlist are identical to
+runs/eco_06's), and the ECO revision's hand-off views are written from its database. Figures marked runs/eco_05
+come from the same script on the runs/route_12 base, those marked runs/eco_02 to runs/eco_04 from earlier forms
+of the change's clock buffers, and those marked runs/eco_01 were built on the first floorplan. Each figure names
+the run that gave it, so that it can be replaced when the block is rebuilt.
 
 Outline and pins
 ================
 
 The abstract LEF gives the block as 1,909.92 x 1,370.88 um, with its origin at the southwest corner, around a
-core of 1,900.72 x 1,360.0 um (runs/route_12). It obstructs the wells and every layer from li1 to met5 over the
+core of 1,900.72 x 1,360.0 um (runs/route_16). It obstructs the wells and every layer from li1 to met5 over the
 whole outline, so no chip wiring may cross the block. The 204 signal pins lie on the edges, on met3 at the west
 and east and on met2 at the north and south. A met3 pin is 0.8 x 0.3 um and a met2 pin 0.14 x 0.485 um, except
-``clk`` at 0.28 x 1.0 um. The table gives the hand-off LEF of the runs/route_12 layout.
+``clk`` at 0.28 x 1.0 um. The table gives the hand-off LEF of runs/release_1.1, which is the same file as that of
+the runs/route_12 layout (hand-off views of runs/release_1.0), since only the clock tree changed.
 
 .. list-table::
    :header-rows: 1
@@ -78,21 +83,21 @@ The supply pins are the ends of the grid's met5 horizontal straps. Each rail has
 pairs with the other rail's: two pairs over each macro row and one in each channel between the rows. VDD lies at
 y = 136.48, 335.23, 457.48, 584.50, 792.77, 922.40, 1,047.28 and 1,246.03 um (strap centres), and each VSS strap
 12 um below its VDD partner. Every strap runs across the whole block, and the chip's grid joins at its ends on the
-west and east edges, 16 points per rail (hand-off LEF of runs/route_12). Inside, met4 vertical straps and met1
-rails complete the grid, and every SRAM is strapped from met5. The specification derives the widths and pitches
-from the 3% budget (Floorplan, Power grid).
+west and east edges, 16 points per rail (hand-off LEF of runs/release_1.1 and of runs/release_1.0). Inside, met4
+vertical straps and met1 rails complete the grid, and every SRAM is strapped from met5. The specification derives
+the widths and pitches from the 3% budget (Floorplan, Power grid).
 
 The static IR drop is computed with ideal supplies at those 16 points of each rail, with 5 mW for each SRAM on
 top of its Liberty power, so every figure of it is an estimate (see Estimates). On the final layout two
 analyses give different figures, because they assume different activity. Both are at tt_025C_1v80 (1.80 V)
 against the specification's 3%.
 
-- The sign-off command's IR check uses the activity of the bench's workload run, 117.4 mW in all. It gives 0.75%
-  on VDD (13.5 mV) and 0.76% on VSS (13.8 mV), with the worst points in the south edge channel near x = 840 to
-  852 um (runs/route_12). Sign-off judges this figure.
+- The sign-off command's IR check uses the activity of the bench's workload run, 117.19 mW in all. It gives 0.75%
+  on VDD (13.5 mV) and 0.76% on VSS (13.6 mV), with the worst points in the south edge channel near x = 834 to
+  852 um (runs/route_16). Sign-off judges this figure.
 - The hand-off report ``ir.txt`` applies a toggle rate of 0.1 a cycle at every input, propagated by the timer
-  without a workload, which is several times the workload's activity and gives 534.7 mW. It gives 4.41% on VDD
-  (79.4 mV) and 4.75% on VSS (85.5 mV), over the limit (hand-off views of runs/route_12). It shows how the drop
+  without a workload, which is several times the workload's activity and gives 533.0 mW. It gives 4.39% on VDD
+  (79.0 mV) and 4.74% on VSS (85.3 mV), over the limit (hand-off views of runs/release_1.1). It shows how the drop
   grows under a busier use than the workload's, and is pessimistic for the block's own work.
 
 The drop at the slow corner, for which the specification sized the grid, has not been computed on this layout.
@@ -107,15 +112,20 @@ peak unit's clock gate and all sixteen SRAM clock pins hang from its taps, as th
 section Clock tree. ``pclk`` enters on the north edge among the APB pins. It has no trunk, and its 89 flip-flops
 sit below the APB pins.
 
-The specification limits the insertion delay to every clock pin, SRAM clock pins included, to 3.5 ns and the
-skew to 0.6 ns. ``make check-clock-tree`` measures both on the final database with the hand-off SPEF of each
-corner, counting the rising edge from the ``clk`` pin to every flip-flop and every SRAM clock pin. On the
-runs/route_12 layout it gives 3.761 ns of insertion and 0.955 ns of skew at ss_100C_1v60, over both limits, 2.044
-and 0.489 ns at tt_025C_1v80 and 1.293 and 0.281 ns at ff_n40C_1v95. The ECO revision gives 4.106 and 1.300 ns at
-ss_100C_1v60 and 0.728 ns of skew at tt_025C_1v80, its exponent flip-flops, one buffer deeper than their
-neighbours, being the latest sinks (runs/eco_05). The figures below are the sign-off command's
-clock arrivals on the base layout (runs/route_12), as its timing sessions of each corner list them. They cover the
-clock pins of the 4,824 flip-flops on ``clk`` and leave out the sixteen SRAM clock pins.
+The specification limits the insertion delay to every clock pin, SRAM clock pins included, to 3.5 ns and the skew to
+0.6 ns. ``make check-clock-tree`` measures both on the final database with the hand-off SPEF of each corner,
+counting the rising edge from the ``clk`` pin to every flip-flop and every SRAM clock pin. With the hand-off SPEF of
+runs/release_1.1 it gives 3.574 ns of insertion at ``u_peak/eval_continue_reg`` and 0.632 ns of skew at
+ss_100C_1v60, over both limits, 1.967 and 0.350 ns at tt_025C_1v80 and 1.266 and 0.217 ns at ff_n40C_1v95, in both
+modes. Run with the sign-off command's SPEF of each corner on the same layout (runs/route_16), the script gives
+3.594 and 0.657 ns at ss_100C_1v60, 1.984 and 0.371 ns at tt_025C_1v80 and 1.279 and 0.234 ns at ff_n40C_1v95. On
+the runs/route_12 layout the command's SPEF and the hand-off SPEF gave 3.786 and 3.761 ns at ss_100C_1v60
+(runs/route_16). The ECO revision gives 3.966 ns and 1.023 ns of skew at ss_100C_1v60 with its hand-off SPEF, over
+both limits, 2.201 and 0.584 ns at tt_025C_1v80 and 1.418 and 0.369 ns at ff_n40C_1v95 (runs/release_1.1), and 3.987
+and 1.050 ns at ss_100C_1v60 and 0.607 ns of skew at tt_025C_1v80 on the command's SPEF (runs/eco_06), its exponent
+flip-flops, one buffer deeper than their neighbours, being the latest sinks. The figures below are the sign-off
+command's clock arrivals on the base layout (runs/route_16), as its timing sessions of each corner list them. They
+cover the clock pins of the 4,824 flip-flops on ``clk`` and leave out the sixteen SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -126,37 +136,38 @@ clock pins of the 4,824 flip-flops on ``clk`` and leave out the sixteen SRAM clo
      - Latest flip-flop, the insertion delay (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 2.672
-     - 3.149
-     - 3.606
-     - 0.934
+     - 2.797
+     - 3.098
+     - 3.423
+     - 0.626
    * - tt_025C_1v80
-     - 1.475
-     - 1.743
-     - 1.965
-     - 0.490
+     - 1.536
+     - 1.717
+     - 1.889
+     - 0.353
    * - ff_n40C_1v95
-     - 0.958
-     - 1.131
-     - 1.242
-     - 0.284
+     - 0.996
+     - 1.116
+     - 1.218
+     - 0.222
    * - Limit of the specification
      -
      -
      - 3.5
      - 0.6
 
-At the slow corner the flip-flops alone miss both limits, from ``u_dechirp/lanes[0].sample1[2]_reg`` (earliest)
-to ``u_peak/res_data[29]_reg`` (latest), so the block does not yet match the azimuth compressor. At the typical and
-fast corners the flip-flops meet both limits. The SRAM clock pins can only widen the spread, and the command does
-not list their arrivals. With wires estimated from the placement, the tree had 2.543 to 2.820 ns of insertion and 0.277
-ns of skew at ss_100C_1v60 (runs/route_08). How much of the difference the unfinished route's detours cause has
-not been analysed.
+At the slow corner the flip-flops alone meet the insertion limit and miss the skew limit, from
+``u_xform/bank_p1_addr[7]_reg`` (earliest) to ``u_peak/eval_continue_reg`` (latest). The own check misses both
+limits at that corner, so the block does not yet match the azimuth compressor. At the typical and fast corners
+the flip-flops meet both limits. The SRAM clock pins can only widen the spread, and the command does not list
+their arrivals. With clock wires estimated from the placement as met3, the tree stage balanced the tree at 2.858
+to 3.221 ns of insertion and 0.362 ns of skew at ss_100C_1v60 (runs/tree_01). How much of the difference the
+unfinished route's detours cause has not been analysed.
 
 The Liberty of each corner also carries the block's shortest and longest clock path as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, which chip-level timing uses for the block's
-latency. For the rising edge they are 2.550 and 3.460 ns at ss_100C_1v60, 1.415 and 1.881 ns at tt_025C_1v80,
-and 0.920 and 1.187 ns at ff_n40C_1v95 (hand-off Liberty of runs/route_12). The command's figures in the table
+latency. For the rising edge they are 2.679 and 3.281 ns at ss_100C_1v60, 1.473 and 1.806 ns at tt_025C_1v80,
+and 0.954 and 1.161 ns at ff_n40C_1v95 (hand-off Liberty of runs/release_1.1). The command's figures in the table
 are 4 to 5% higher at every corner, close to the 5% late derate of setup analysis, so the arcs appear to carry no
 derate. Chip-level timing should apply its own derate to them.
 
@@ -194,7 +205,7 @@ asynchronous to each other. In ``shift`` both run at 20 MHz (50 ns). The budget 
 the period. An input may reach the pin that long after the clock edge, and an output must be at the pin that long
 before the next edge. The minimum delays are zero. The constraints take every input as driven by a ``buf_4`` of the
 kit and every output as loaded with 10 fF (25 fF on the APB outputs). Inside the block each port that reaches logic
-meets a buffer or a delay cell, and each clock port the first buffer of its tree (runs/route_12).
+meets a buffer or a delay cell, and each clock port the first buffer of its tree (runs/route_16).
 
 .. list-table::
    :header-rows: 1
@@ -237,14 +248,14 @@ meets a buffer or a delay cell, and each clock port the first buffer of its tree
      - the same
 
 The scan ports and the shift budgets are 20% of the period of their clock. The hand-off SDC measures every budget
-from the clock at one register near the mean arrival of its clock (``u_dechirp/lane_phase[0][31]_reg`` for ``clk``
-and ``u_apb/hold_wdata[22]_reg`` for ``pclk`` in the views of runs/route_12), so the budgets start from the clock
+from the clock at one register near the mean arrival of its clock (``u_bank2.p1_rdata[23]_reg`` for ``clk``
+and ``u_apb/hold_wdata[22]_reg`` for ``pclk`` in the views of runs/release_1.1), so the budgets start from the clock
 as it arrives inside the block, not at its pin.
 
-On the runs/route_12 layout the ``clk`` registers on port paths lie within 0.457 ns of the mean arrival at
-ss_100C_1v60, 0.250 ns at tt_025C_1v80 and 0.161 ns at ff_n40C_1v95, so all 140 meet the sign-off command's 0.5 ns.
-The farthest at the slow corner is ``u_peak/res_data[29]_reg``, at 3.606 ns against the mean of 3.149 ns. The 81
-``pclk`` port registers lie within 0.109 ns of their mean at ss_100C_1v60, 0.082 ns at tt_025C_1v80 and 0.059 ns
+On the runs/route_16 layout the ``clk`` registers on port paths lie within 0.325 ns of the mean arrival at
+ss_100C_1v60, 0.173 ns at tt_025C_1v80 and 0.112 ns at ff_n40C_1v95, so all 140 meet the sign-off command's 0.5 ns.
+The farthest at the slow corner is ``u_peak/res_data[29]_reg``, at 3.423 ns against the mean of 3.098 ns. The 81
+``pclk`` port registers lie within 0.123 ns of their mean at ss_100C_1v60, 0.092 ns at tt_025C_1v80 and 0.067 ns
 at ff_n40C_1v95.
 
 Test mode and scan chains
@@ -279,20 +290,23 @@ crosses a clock domain.
      - 89
      - 89
 
-The base's lengths are those of the runs/route_12 layout, whose chains were stitched on the placement of
-runs/route_08. They are the same as on the first floorplan (runs/route_05). The ECO revision's lengths are those of
-runs/eco_05, built on the runs/route_12 base, whose seven new flip-flops all joined chain 2 (696 flip-flops), as
-they did on the first floorplan (runs/eco_01). The chains are stitched by location after global placement (``flow/are/scan_stitch.tcl``). Each clock's
-flip-flops are ordered along a space-filling curve over the core and cut into chains of equal length, each starting
-at the end nearest its ``scan_in`` pin.
+The base's lengths are those of runs/release_1.1, whose chain list is the same file as that of the runs/route_12
+layout, stitched on the placement of runs/route_08. They are the same as on the first floorplan (runs/route_05).
+The ECO revision's lengths are those of runs/eco_06, built on the runs/route_16 base (the same chain list as in
+runs/release_1.1), whose seven new flip-flops
+all joined chain 2 (696 flip-flops), as they did on the runs/route_12 base (runs/eco_05) and on the first
+floorplan (runs/eco_01). The chains are stitched by location after global placement
+(``flow/are/scan_stitch.tcl``). Each clock's flip-flops are ordered along a space-filling curve over the core and
+cut into chains of equal length, each starting at the end nearest its ``scan_in`` pin.
 
 ``make place`` writes the chain list ``build/are/scan_chains.txt``, and ``make eco`` writes that of the ECO
 revision, ``build/are_eco/scan_chains.txt``. Each line gives the chain, its clock, its length and its flip-flops
-from ``scan_in`` to ``scan_out``. ``make check-scan`` simulates a shift through every chain of the final netlist.
-It passed on both revisions of the first floorplan (runs/route_05, runs/eco_01) and on both of the new one
-(runs/route_09, runs/route_12, runs/eco_02 to runs/eco_05). The SRAMs are outside the chains, and they have no built-in self-test. Capture, with
-``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the constraints and has not been timed on its own, and no
-test patterns come with the block.
+from ``scan_in`` to ``scan_out``. ``make check-scan`` simulates a shift through every chain of the final netlist. It
+passed on both revisions of the first floorplan (runs/route_05, runs/eco_01) and on both of the new one
+(runs/route_09, runs/route_12, runs/eco_02 to runs/eco_05), and on the base of the release run of 6e7afb4
+(runs/release_1.1). It passed on the ECO revision of that run too. The SRAMs are outside the chains, and they have
+no built-in self-test. Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the constraints and
+has not been timed on its own, and no test patterns come with the block.
 
 Revisions
 =========
@@ -311,19 +325,25 @@ by ``make eco-views``. The bright-target revision document describes how the cha
      - the bright-target exponent, reset to 0, which turns the rule off
    * - Cells
      - the base
-     - the base and 199 more, none moved (runs/eco_05)
+     - the base and 198 more, none moved (runs/eco_06)
    * - Scan chain 2
-     - 689 flip-flops (runs/route_12)
-     - 696 flip-flops (runs/eco_05)
-   * - LEF, SDC of each mode
-     - the same files
-     - the same files
+     - 689 flip-flops (runs/release_1.1)
+     - 696 flip-flops (runs/eco_06)
+   * - LEF
+     - the same file
+     - the same file (hand-off views of runs/release_1.1)
+   * - SDC of each mode
+     - ``u_bank2.p1_rdata[23]_reg`` as the reference register of ``clk``
+     - the base's constraints, with ``ib_p1_rdata[18]_reg`` as the reference register of ``clk`` (hand-off views
+       of runs/release_1.1)
    * - Outline, pins, grid, clock tree
      - the same
      - the same
    * - Liberty of each corner
      - its own
-     - arcs within 0.02 ns of the base's (runs/eco_01, against the first floorplan's base)
+     - arcs within 0.01 ns of the base's, except the longest clock path of ``clk`` (rising edge 3.654, 2.029 and
+       1.306 ns at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95), where the exponent flip-flops are the latest sinks
+       (hand-off Liberty of runs/release_1.1)
    * - Netlist, SPEF, GDS, database
      - each revision's own
      - each revision's own
@@ -340,8 +360,8 @@ SRAM at the specification's 5 mW on top of its Liberty power. The following figu
 and are estimates:
 
 - every slack at ss_100C_1v60 and ff_n40C_1v95 on a path that starts or ends at an SRAM pin,
-- the power, 117.4 mW with the workload's activity (runs/route_12) and 534.7 mW with the toggle rate of the
-  hand-off IR report (hand-off views of runs/route_12),
+- the power, 117.19 mW with the workload's activity (runs/route_16) and 533.0 mW with the toggle rate of the
+  hand-off IR report (hand-off views of runs/release_1.1),
 - the static IR drop of both rails in both analyses (see Supplies),
 - the clock arrivals, insertion delay and skew at the slow and fast corners, which use the SRAM clock pins'
   typical capacitance.
@@ -392,49 +412,51 @@ corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes ``func`` 
 Status
 ======
 
-The sign-off command ended ``SIGNOFF FAIL`` on the base's final layout (runs/route_12). Of its checks, 21 pass,
+The sign-off command ended ``SIGNOFF OPEN`` on the base's final layout (runs/route_16). Of its checks, 22 pass,
 among them the bench, coverage and mutants, the gate-level bench, equivalence, crossings, constraints, placement,
-the macros, the grid, the power and the static IR drop. The clocks check failed for one reason only. Every one of
-its measurements passed, the port register skew of ``clk`` among them (0.457 ns at ss_100C_1v60 against 0.5 ns),
-but ``signoff/pending`` still listed the check as open, and the command fails a pending row that covers no miss.
-That row has since been removed. Routing, antennas, DRC, LVS, slack and the electrical checks are open, and each
-stands with its figure in ``signoff/pending``.
+the macros, the grid, the power, the static IR drop and the clocks, whose port register skew of ``clk`` is
+0.325 ns at ss_100C_1v60 against 0.5 ns. Routing, antennas, DRC, LVS, slack and the electrical checks are open,
+and each stands with its figure in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Open check
-     - Figure on the base (runs/route_12)
+     - Figure on the base (runs/route_16)
    * - routing
-     - 15,933 violations by the command's count (4,558 met1 and 2,516 met2 spacing among them). The detailed
-       route stops after the route stage's rounds 0 to 4 (33,224 router markers) and the antenna repair's rounds 0
-       and 1 (41,991), mostly met1 and met2 shorts in the dense logic rows.
+     - 16,355 violations by the command's count (4,648 met1 and 2,740 met2 spacing among them). The detailed
+       route stops after the route stage's rounds 0 to 4 (31,508 router markers) and the antenna repair's rounds 0
+       and 1 (41,974), mostly met1 and met2 shorts in the dense logic rows.
    * - antenna
-     - 52 nets over an antenna rule after 1,937 diodes, 734 before
+     - 56 nets over an antenna rule after 2,137 diodes, 783 before
    * - slack
-     - setup -3.158 ns at ss_100C_1v60 in ``func``, 52 endpoints, -26.23 ns in all, worst on the dechirp's lane-0
-       cosine path. Hold -0.014 ns at tt_025C_1v80 (3 endpoints) and -0.003 ns at ff_n40C_1v95 (2 endpoints) on
+     - setup -0.858 ns at ss_100C_1v60 in ``func``, 31 endpoints, -8.85 ns in all, worst on the butterfly's path to
+       working bank 0's write data (``u_xform/bank_p0_wdata[70]_reg``). Hold -0.019 ns at tt_025C_1v80
+       (3 endpoints), -0.004 ns at ss_100C_1v60 (2 endpoints) and -0.005 ns at ff_n40C_1v95 (2 endpoints) on
        working bank 3's read address, from ``u_xform/bank_p1_addr[25]_reg`` to ``u_bank3.u_ram/addr1[1]``, and
-       output hold -0.009 ns at ff_n40C_1v95 on ``prdata[18]``, in both modes.
+       output hold -0.027 ns at ff_n40C_1v95 on ``prdata[18]``, in both modes.
    * - electrical
-     - 5,501 pins over the slew limit and 55 over the capacitance limit at ss_100C_1v60. The worst slew is
-       3.403 ns in the APB logic (``u_apb/_290_``), the worst load 613.9 fF on the ``pclk`` port's net against
+     - 5,535 pins over the slew limit and 54 over the capacitance limit at ss_100C_1v60. The worst slew is
+       2.77 ns in the APB logic (``u_apb/_290_``), the worst load 637 fF on the ``pclk`` port's net against
        353.4 fF. The check's port item passes.
    * - drc
-     - 6,314 violations in the GDS, mostly met1 (3,516) and met2 (1,736) spacing
+     - 6,442 violations in the GDS, mostly met1 (3,585) and met2 (1,839) spacing
    * - lvs
-     - 455 shorts of the unfinished route. No wire touches the SRAM masters' edges.
+     - 410 shorts of the unfinished route. No wire touches the SRAM masters' edges.
 
 The open figures follow from the unfinished route, whose markers lie in the dense logic rows, and the post-route
-repair of slew, setup and hold is left out while the route is unfinished (runs/route_12). The project's own
-clock-tree check misses its limits at ss_100C_1v60 on this layout (see Clocks), and its floorplan, scan and
-four-state checks pass. The hand-off timing, with the flow's own extraction, reads -3.141 ns over 49 endpoints at
-ss_100C_1v60 and no hold miss (hand-off views of runs/route_12). The command's figures above are the ones that
-sign-off judges.
+repair of slew, setup and hold is left out while the route is unfinished (runs/route_16). The project's own
+clock-tree check misses its limits at ss_100C_1v60 on this layout (see Clocks). Its floorplan, scan and
+four-state checks pass on it, and each of the four checks fails on its planted fault (runs/release_1.1). The
+hand-off timing, with the flow's own extraction, reads -0.840 ns of setup over 29 endpoints at ss_100C_1v60 and
+-0.006 ns of hold at tt_025C_1v80 on two endpoints of working bank 3's read address (hand-off views of
+runs/release_1.1). The command's figures above are the ones that sign-off judges.
 
-The ECO revision's sign-off run on the runs/route_12 base leaves the base's six classes open: setup -3.170 ns
-at ss_100C_1v60 at 59 endpoints, hold -0.015 ns at tt_025C_1v80, 17,543 routing and 8,048 DRC violations, 414
-shorts and two wires at an SRAM edge, 57 nets over an antenna rule, and 6,233 slew and 61 capacitance pins
-(runs/eco_05). Its clocks check passes: its new flip-flops' clock slew with their own clock buffers (on their
-neighbour's leaf it read 240.7 ps on 14 clock pins, runs/eco_02), and the base's port register skew, which leaf
-buffers hung on the branch net at five places had pushed to 0.649 ns (runs/eco_04). On the first floorplan it read -4.398 ns, 10,984 and 434 (runs/eco_01).
+The ECO revision's sign-off run on the runs/route_16 base ends ``SIGNOFF OPEN`` with 23 checks passing and leaves
+the base's six classes open: setup -0.872 ns at ss_100C_1v60 at 34 endpoints, hold -0.020 ns at tt_025C_1v80,
+17,652 routing and 8,197 DRC violations, 383 shorts and two wires at an SRAM edge, 67 nets over an antenna rule,
+and 6,229 slew and 62 capacitance pins (runs/eco_06). Its clocks check passes: its new flip-flops' clock slew with
+their own clock buffers (142.58 ps at tt_025C_1v80 against 150 ps, runs/eco_06; on their neighbour's leaf it read
+240.7 ps on 14 clock pins, runs/eco_02), and the base's port register skew (0.325 ns, runs/eco_06), which leaf
+buffers hung on the branch net at five places had pushed to 0.649 ns (runs/eco_04). On the runs/route_12 base it
+read -3.170 ns, 17,543 and 414 (runs/eco_05), and on the first floorplan -4.398 ns, 10,984 and 434 (runs/eco_01).

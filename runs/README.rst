@@ -483,3 +483,14 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - -
      - 30,959 router markers after round 4, 41,157 after the antenna stage
      - clk 3.595 ns, skew 0.850 ns at ss (release run's layout: 3.574 and 0.632 ns on its own extraction)
+   * - release_1.1
+     - 6e7afb4, ``make signoff`` from a clean checkout into an empty build folder, 8 threads (sign-off 14)
+     - both revisions to GDS, hand-off views, the sign-off command (SIGNOFF OPEN for ``are`` and ``are_eco``, the
+       record check passing) and the own checks; figures equal to route_16's and eco_06's
+     - -0.858 (31 endpoints); ECO -0.872 (34)
+     - -8.85; ECO -9.18
+     - -0.019 at tt_025C_1v80, -0.027 at ff_n40C_1v95 (``prdata[18]``); ECO -0.020, -0.028
+     - 384 after the global route stage's repair
+     - 16,355 routing and 6,442 GDS violations, 410 shorts; ECO 17,652, 8,197 and 383
+     - 56,074 placed cells with 2,137 diodes; ECO 198 cells added, none moved; own check 3.574 ns and 0.632 ns at
+       ss with the hand-off SPEF (ECO 3.966 and 1.023 ns)

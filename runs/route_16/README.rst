@@ -113,8 +113,9 @@ tree section, ``are_eco`` on the new base, and a release run.
 
 Since 6e7afb4 the flow builds this tree: the met3 clock estimate in every stage's parasitics and in the
 project's clock-tree check, a ``clkbuf_16`` beside each gate copy and 16 pins a level under the gates, written
-into ``flow/lib/flow.tcl``, ``flow/are/cts.tcl`` and ``scripts/clock_tree.tcl`` without switches. The tree
-stage of 6e7afb4 prints the same tree as this run's, line for line (balance rounds, insertion 2.858 to
-3.221 ns), and its global route stage the same overflow (8, and 384 after the repair). A sign-off run with
+into ``flow/lib/flow.tcl``, ``flow/are/cts.tcl`` and ``scripts/clock_tree.tcl`` without switches. In the
+release run of 6e7afb4 (runs/release_1.1) the tree stage printed the same tree as this run's, line for line
+(balance rounds, insertion 2.858 to 3.221 ns), the global route stage the same overflow (8, and 384 after the
+repair), the router the same markers after every round, and the command the same figures. A sign-off run with
 ``--record`` on this layout, in the checkout of runs/eco_06, gave the figures above and wrote the ``are`` rows
 of runs/signoff.csv; runs/eco_06 built the ECO revision on it.

@@ -1,7 +1,8 @@
 # Trial of runs/tree_02, outside the flow: the tree's balance pads set again on the global route stage's repaired
 # global route (the one the router follows), with an incremental global route of the nets that change.
 # ARE_BUILD_DIR=DIR THREADS=1 openroad -no_splash -exit runs/tree_02/gbal.tcl reads DIR/grt.odb and writes
-# DIR/gbal.odb; GBAL_TARGET overrides the target (ns).
+# DIR/gbal.odb; GBAL_TARGET overrides the target (ns). clock_pins repeats flow/are/cts.tcl's procedure of that
+# name, which the tree stage defines inline, so that the trial runs without the flow's stage scripts.
 source flow/are/settings.tcl
 source flow/lib/flow.tcl
 source flow/lib/route.tcl

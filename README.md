@@ -13,16 +13,16 @@ bright-target rule is `are_eco`.
 
 Release 1.1 is the commit that adds runs/release_1.1. Its release run, `make signoff` from a clean checkout of
 6e7afb4 into an empty build folder, built both revisions to GDS and their hand-off views and ran the sign-off
-command and the project's own checks in RELTIME at 8 threads (the sign-off command at 14). 6e7afb4 takes the clock
-tree of runs/tree_01 into the flow: clock wires estimated as met3 while the tree is balanced, a `clkbuf_16`
+command and the project's own checks in 3 h 27 min at 8 threads (the sign-off command at 14). 6e7afb4 takes the
+clock tree of runs/tree_01 into the flow: clock wires estimated as met3 while the tree is balanced, a `clkbuf_16`
 beside each clock gate copy and 16 pins a level under the gates. The release commit changes only documents, run
 records, `runs/signoff.csv` and `signoff/pending` after 6e7afb4. Neither revision is signed off: the command ends
-SIGNOFF OPEN for `are` and for `are_eco`, with routing, antennas, DRC, LVS, setup and hold, and slew and
-capacitance open, and the own clock-tree check misses at ss_100C_1v60 on both (and at tt_025C_1v80 on
-`are_eco`). Every open item stands in `signoff/pending` with its figure and cause, and `make signoff` exits 0.
-Against release 1.0 (runs/release_1.0, on 4b33bf0 with the earlier tree) setup improves from -3.158 to -0.858 ns
-and the clocks' skew from 0.934 to 0.626 ns, while routing, DRC and antennas are 2 to 8% higher and hold misses
-by up to 27 ps instead of 14. The RTL is frozen at 3f45547.
+SIGNOFF OPEN for `are` and for `are_eco`, with routing, antennas, DRC, LVS, setup and hold, and slew and capacitance
+open, and the own clock-tree check misses at ss_100C_1v60 on both. Every open item stands in `signoff/pending` with
+its figure and cause, and `make signoff` exits 0. Against release 1.0 (9e2a4fb, runs/release_1.0, built from 4b33bf0
+with the earlier tree) setup improves from -3.158 to -0.858 ns and the clocks' skew from 0.934 to 0.626 ns, while
+routing, DRC and antennas are 2 to 8% higher and hold misses by up to 27 ps instead of 14. The RTL is frozen at
+3f45547.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ ECO script on that base (runs/eco_06). The picture shows met1 to met5 of the rel
 | Gate-level bench, equivalence | pass | pass on the final netlist | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
 | Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -0.858 ns, 31 endpoints, TNS -8.85 ns, with parasitics extracted from the unfinished route (miss); -0.28 ns at global route after the stage's repair; -3.158 ns with the earlier tree | release run on 6e7afb4 (runs/release_1.1, as runs/route_16); earlier tree: runs/release_1.0 on 4b33bf0 |
 | Hold at every corner | >= 0 | -0.019 ns at tt_025C_1v80 and -0.004 ns at ss_100C_1v60 on bank 3's read address, -0.027 ns at ff_n40C_1v95 on the output `prdata[18]` (miss) | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | OWNCHECK | OWNRUN |
+| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.574 ns at `u_peak/eval_continue_reg` and 0.632 ns of skew at ss with the hand-off SPEF of the final layout (miss); 1.967 and 0.350 ns at tt, 1.266 and 0.217 ns at ff; 3.594 and 0.657 ns at ss on the command's SPEF; with the pads set again on the global route, 3.595 and 0.850 ns at ss on the flow's extraction | `make signoff-own` in the release run on 6e7afb4 (runs/release_1.1); command's SPEF: runs/route_16; pads: runs/tree_02 on 6e7afb4 |
 | Port register skew | 0.5 ns | 0.325 ns at ss (pass; the clocks check passes) | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
 | Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,271 um2) | floorplan check in the release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
 | Routing on met1 to met5 | no overflow, clean | 384 global-route overflow after the global route stage's repair; 31,508 router markers after round 4, 41,974 after the antenna repair's round 1; 16,355 violations by the command (miss) | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
