@@ -39,8 +39,8 @@ the release run's final layout (runs/tree_01).
        the netlists from random starts
      - passed: on the RTL, and on the synthesized and final netlists from three random starts and all ones, which
        also fill the banks, in ``make signoff`` of a705891 (runs/route_05) and d3cfbd9 (runs/eco_01), and on the
-       new floorplan's final netlists in the sign-off runs of runs/route_09, runs/eco_02, runs/eco_03 and
-       runs/route_12
+       new floorplan's final netlists in the sign-off runs of runs/route_09, runs/eco_02, runs/eco_03,
+       runs/route_12 and runs/release_1.1 (both revisions)
    * - DR-3
      - The intensity step needs about 14.7 ns at ss_100C_1v60 against about 10.5 ns available.
      - high

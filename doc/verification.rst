@@ -200,8 +200,9 @@ Gate level
 The command runs every bench run on the synthesized and the final netlist, from three random starts and from all
 ones, which also fill the SRAMs. All 22 runs passed in ``make signoff`` of a705891 (runs/route_05) and of d3cfbd9
 (runs/eco_01, where ``are_eco`` passed its 24), and again on the new floorplan's final netlists in the sign-off
-runs of runs/route_09 (22 of 22), runs/eco_02 (24 of 24), runs/eco_03 (24 of 24) and runs/route_12 (22 of 22).
-The RTL has not changed since. The bench with the scan-mode
+runs of runs/route_09 (22 of 22), runs/eco_02 (24 of 24), runs/eco_03 (24 of 24) and runs/route_12 (22 of 22),
+and on the final netlists of the tree that the flow builds since 6e7afb4 in the release run of runs/release_1.1
+(``are`` 22 of 22, ``are_eco`` 24 of 24). The RTL has not changed since. The bench with the scan-mode
 checks passed the same 22 runs on the netlists of d3cfbd9's release build, with ``build`` set to that build's
 folder:
 
