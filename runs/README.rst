@@ -494,3 +494,12 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 16,355 routing and 6,442 GDS violations, 410 shorts; ECO 17,652, 8,197 and 383
      - 56,074 placed cells with 2,137 diodes; ECO 198 cells added, none moved; own check 3.574 ns and 0.632 ns at
        ss with the hand-off SPEF (ECO 3.966 and 1.023 ns)
+   * - tree_02, leg feeds
+     - runs/tree_02/leg_feed.patch on 6e7afb4 (``LEG_FEED=1``), tree and global route stages, 8 threads
+     - global route after the stage's repair
+     - -0.70
+     - -5.13
+     - +0.04
+     - 535 after repair
+     - -
+     - clk 2.837 to 3.372 ns, skew 0.535 ns on the global route; far halves' legs still at 0.84 to 0.86 ns of slew

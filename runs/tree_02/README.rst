@@ -104,3 +104,40 @@ With runs/route_12 (the tree balanced on a met4 estimate) and runs/route_16 (on 
 drivers), this is the third attempt on the own check's miss at ss_100C_1v60. What limits it is the trunk legs'
 load: the ``channel1`` leg carries 0.688 pF with a 1.033 ns edge, and every cell on such an edge, a balance pad
 first, is slow and varies with the route. The flow is unchanged.
+
+A feed of its own for each leg's far half (global route only)
+-------------------------------------------------------------
+
+``leg_feed.patch`` (switch ``LEG_FEED=1``, off by default) gives each leg over 1 mm a second ``clkbuf_16``
+beside its first, on the same root net, which drives the far half's taps on a net of its own, so that each leg
+driver carries half the taps. It ran on 6e7afb4's flow through the tree and global route stages at 8 threads in a
+scratch checkout, from the release run's ``scan_stitch.odb``; the clock was read as in runs/tree_01 (flip-flops
+and SRAM clock pins at ss_100C_1v60 on the global route's parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - the flow's tree (runs/tree_01, v4)
+     - with the far-half feeds
+   * - tree stage, met3 estimate: clk insertion, skew; pads in balance round 0
+     - 2.858 to 3.221 ns, 0.362 ns; 214
+     - 2.911 to 3.251 ns, 0.341 ns; 289
+   * - global route after the stage's repair: clk insertion, skew
+     - 2.822 to 3.381 ns, 0.559 ns
+     - 2.837 to 3.372 ns, 0.535 ns (latest ``u_bank0.u_ram/clk0``)
+   * - slew at the leg drivers' outputs: ``channel0`` to ``channel2``, ``south``, ``spine``, ``west``
+     - 0.831, 0.877, 0.896, 0.695, 0.602, 0.300 ns
+     - near halves 0.366, 0.355, 0.311, 0.335, 0.220, 0.191 ns; far halves 0.841, 0.863, 0.851, 0.703, 0.544,
+       0.292 ns
+   * - global route overflow after the repair; setup, hold
+     - 384; -0.28, +0.10 ns
+     - 535; -0.70, +0.04 ns
+
+The near halves' edges sharpen to 0.2 to 0.37 ns, but the far halves keep the whole leg's edge, since their net
+still runs the leg's full length: the leg's wire, not its taps, carries most of its load. Insertion and skew on
+the global route change by 0.01 to 0.02 ns, while the overflow and setup after the repair get worse, so the trial
+went no further. A far half fed from the leg's middle, where its net would span half the leg, is the form that
+halves the wire on each driver; runs/tree_01's v2 put such a repeater on the near half's net and came out 0.24 ns
+later than v1 at the tree stage, on the met3 estimate (about 80% of the ``channel1`` leg's routed capacitance);
+it has not been taken to a global route or a final layout.
