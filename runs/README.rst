@@ -503,3 +503,12 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 535 after repair
      - -
      - clk 2.837 to 3.372 ns, skew 0.535 ns on the global route; far halves' legs still at 0.84 to 0.86 ns of slew
+   * - tree_02, leg middles
+     - leg_feed.patch with ``LEG_FEED=1 LEG_MID=1`` on 6e7afb4, tree and global route stages, 8 threads
+     - global route after the stage's repair
+     - -0.69
+     - -3.30
+     - +0.04
+     - 634 after repair
+     - -
+     - clk 3.110 to 3.618 ns, skew 0.507 ns on the global route; every leg's edge under 0.6 ns

@@ -108,11 +108,11 @@ first, is slow and varies with the route. The flow is unchanged.
 A feed of its own for each leg's far half (global route only)
 -------------------------------------------------------------
 
-``leg_feed.patch`` (switch ``LEG_FEED=1``, off by default) gives each leg over 1 mm a second ``clkbuf_16``
-beside its first, on the same root net, which drives the far half's taps on a net of its own, so that each leg
-driver carries half the taps. It ran on 6e7afb4's flow through the tree and global route stages at 8 threads in a
-scratch checkout, from the release run's ``scan_stitch.odb``; the clock was read as in runs/tree_01 (flip-flops
-and SRAM clock pins at ss_100C_1v60 on the global route's parasitics).
+``leg_feed.patch`` (switches ``LEG_FEED=1`` and ``LEG_MID=1``, off by default) gives each leg over 1 mm a second
+``clkbuf_16`` beside its first, on the same root net, which drives the far half's taps on a net of its own, so that
+each leg driver carries half the taps. It ran on 6e7afb4's flow through the tree and global route stages at 8
+threads in a scratch checkout, from the release run's ``scan_stitch.odb``; the clock was read as in runs/tree_01
+(flip-flops and SRAM clock pins at ss_100C_1v60 on the global route's parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +138,31 @@ The near halves' edges sharpen to 0.2 to 0.37 ns, but the far halves keep the wh
 still runs the leg's full length: the leg's wire, not its taps, carries most of its load. Insertion and skew on
 the global route change by 0.01 to 0.02 ns, while the overflow and setup after the repair get worse, so the trial
 went no further. A far half fed from the leg's middle, where its net would span half the leg, is the form that
-halves the wire on each driver; runs/tree_01's v2 put such a repeater on the near half's net and came out 0.24 ns
-later than v1 at the tree stage, on the met3 estimate (about 80% of the ``channel1`` leg's routed capacitance);
-it has not been taken to a global route or a final layout.
+halves the wire on each driver. With ``LEG_MID=1`` as well, the patch puts the far half's driver at the leg's
+middle, on the near half's net (runs/tree_01's v2 on the flow's tree), and the same two stages ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - the flow's tree (runs/tree_01, v4)
+     - far halves driven from the legs' middles
+   * - tree stage, met3 estimate: clk insertion, skew; pads in balance round 0
+     - 2.858 to 3.221 ns, 0.362 ns; 214
+     - 3.123 to 3.464 ns, 0.341 ns; 322
+   * - global route after the stage's repair: clk insertion, skew
+     - 2.822 to 3.381 ns, 0.559 ns
+     - 3.110 to 3.618 ns, 0.507 ns (latest ``u_dechirp/lane_phase[0][26]_reg``)
+   * - slew at the leg drivers' outputs: ``channel0`` to ``channel2``, ``south``, ``spine``, ``west``
+     - 0.831, 0.877, 0.896, 0.695, 0.602, 0.300 ns
+     - near halves 0.408, 0.398, 0.353, 0.384, 0.265, 0.260 ns; far halves 0.459, 0.554, 0.581, 0.373, 0.389,
+       0.094 ns
+   * - global route overflow after the repair; setup, hold
+     - 384; -0.28, +0.10 ns
+     - 634; -0.69, +0.04 ns
+
+Every leg's edge is now under 0.6 ns, but the far halves' second stage adds more than the sharper edges take
+off: insertion rises by 0.24 ns on the global route as on the estimate, over the limit before any route, and the
+overflow and setup get worse. Neither form was taken. With the trunk starting at the southwest corner and legs up
+to 1.9 mm long, the root buffer and the legs set about 1.6 ns of every path (runs/tree_01), and no form of the
+legs tried here takes off the own check's last 0.07 ns of insertion.

@@ -123,22 +123,23 @@ took off only 3% and 4% (58,573 and 55,972); both were stopped. The cells that s
 20,873 um2, about 2.8 points of the logic rows if all stood in the channels (runs/route_15, DR-34).
 
 The own clock-tree check's miss comes from the tree stage (runs/tree_01, DR-36): the tree was balanced on clock
-wires estimated as met4, which gives the trunk legs 56 to 61% of their routed capacitance, and the peak unit's
-clock gate copies hang on the legs and take their slow edge (1.33 ns through one gate on the final layout).
-Balanced on a met3 estimate, with a `clkbuf_16` beside each gate copy and one level less below it, the tree
-reads 2.858 to 3.221 ns at the tree stage and 2.822 to 3.381 ns (skew 0.559 ns) on the global route's
-parasitics, against 2.872 to 3.476 ns (0.603 ns) for the flow's tree, and the global route stage ends at -0.28 ns
-of setup with 384 overflow against -1.51 ns and 553. Taken through the rest of the flow of record (runs/route_16),
-that tree gave a final layout with setup at -0.858 ns (31 endpoints) against -3.158 ns, the clocks' skew at
-0.626 ns against 0.934 ns, and the own check at 3.594 ns and 0.657 ns at ss_100C_1v60 against 3.786 and
-0.981 ns on the same extraction, still over both limits; its routing, DRC and antenna counts are 2 to 8% higher
-(16,355, 6,442 and 56), LVS finds 45 fewer shorts, and hold misses by up to 27 ps. The flow builds this tree since
-6e7afb4, the ECO revision on it is runs/eco_06 (198 cells, none moved, setup -0.872 ns), and release 1.1 rebuilt
-both from a clean checkout (runs/release_1.1). The latest sink now sits behind a balance pad on the `channel1`
-leg, whose routed load (0.688 pF, 1.033 ns of slew) makes the pad take 0.820 ns (runs/route_16). Setting the pads
-again on the global route stage's repaired route lowered the skew there from 0.559 to 0.416 ns, but on the final
-layout the own check read 3.595 ns and 0.850 ns of skew at ss_100C_1v60 against 3.574 and 0.632 ns on the same
-extraction, with setup 0.78 ns worse (runs/tree_02), so the flow keeps its tree; the legs' load limits it.
+wires estimated as met4, which gives the trunk legs 56 to 61% of their routed capacitance, and the peak unit's clock
+gate copies hang on the legs and take their slow edge (1.33 ns through one gate on the final layout). Balanced on a
+met3 estimate, with a `clkbuf_16` beside each gate copy and one level less below it, the tree reads 2.858 to 3.221
+ns at the tree stage and 2.822 to 3.381 ns (skew 0.559 ns) on the global route's parasitics, against 2.872 to 3.476
+ns (0.603 ns) for the flow's tree, and the global route stage ends at -0.28 ns of setup with 384 overflow against
+-1.51 ns and 553. Taken through the rest of the flow of record (runs/route_16), that tree gave a final layout with
+setup at -0.858 ns (31 endpoints) against -3.158 ns, the clocks' skew at 0.626 ns against 0.934 ns, and the own
+check at 3.594 ns and 0.657 ns at ss_100C_1v60 against 3.786 and 0.981 ns on the same extraction, still over both
+limits; its routing, DRC and antenna counts are 2 to 8% higher (16,355, 6,442 and 56), LVS finds 45 fewer shorts,
+and hold misses by up to 27 ps. The flow builds this tree since 6e7afb4, the ECO revision on it is runs/eco_06 (198
+cells, none moved, setup -0.872 ns), and release 1.1 rebuilt both from a clean checkout (runs/release_1.1). The
+latest sink now sits behind a balance pad on the `channel1` leg, whose routed load (0.688 pF, 1.033 ns of slew)
+makes the pad take 0.820 ns (runs/route_16). Setting the pads again on the global route stage's repaired route
+lowered the skew there from 0.559 to 0.416 ns, but on the final layout the own check read 3.595 ns and 0.850 ns of
+skew at ss_100C_1v60 against 3.574 and 0.632 ns on the same extraction, with setup 0.78 ns worse (runs/tree_02), so
+the flow keeps its tree; the legs' load limits it. A second driver for each leg's far half, beside the first or at
+the leg's middle, sharpened the legs' edges but did not lower the insertion on the global route (runs/tree_02).
 
 The hand-off views (`make views`, `make eco-views`) now also hold the final database, the timing of each mode and
 corner, the IR drop of each rail and the global route's usage by layer, with maps. The integration notes
