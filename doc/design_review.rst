@@ -118,8 +118,8 @@ the release run's final layout (runs/tree_01).
        next run; after a framing stop the sender may resume in mid-block.
      - medium
      - The block cannot recognize a stale replay. The interface requires the sender to withdraw ``in_valid`` at
-       ``res_valid`` and to offer line 0 only after a start, and every end of a run, framing included, pulses
-       ``res_valid``.
+       ``res_valid`` and to offer line 0 only after a start. Every end of a run other than by ``rst_n``, framing
+       included, pulses ``res_valid``, and the sender is reset with the core.
      - bench run ``framing`` (an offer pending at the stop, nothing taken while ``in_ready`` is low)
      - passed
    * - DR-13

@@ -50,7 +50,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - one-cycle strobe at the end of every run
+     - one-cycle strobe at every end of a run other than by ``rst_n``
    * - ``res_data``
      - out
      - 64
@@ -60,7 +60,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - interrupt, a level, ``IRQ.DONE`` and ``CTRL.IRQ_EN``
+     - interrupt, a level, ``IRQ.DONE`` and ``CTRL.IRQ_EN`` one cycle later
    * - ``pclk``
      - in
      - 1
@@ -130,20 +130,22 @@ last line until the block has decided to run another iteration. The block never 
 in one iteration.
 
 Each line is 256 samples, and ``in_last`` must be high on the 256th and low on every other sample. A transfer that
-breaks this rule ends the run with the stop reason "framing": ``in_ready`` falls at the latest in the second cycle
-after that transfer, and the result follows within 2,000 cycles.
+breaks this rule ends the run with the stop reason "framing". ``in_ready`` is low from the cycle after that
+transfer, so no later sample is taken, and the result follows within 2,000 cycles.
 
 With the stream always valid, the first samples of consecutive lines of one iteration are taken at most 800
-cycles apart, after the first two lines.
+cycles apart (1,600 with one butterfly).
 
 After ``res_valid`` the sender must withdraw ``in_valid`` and may offer line 0 of a block again only after
-``CTRL.START`` has been written. When an iteration ends and the run goes on, the sender replays the same block
-from line 0.
+``CTRL.START`` has been written. ``rst_n`` ends a run without ``res_valid``. The sender is reset with the core.
+It withdraws ``in_valid`` while ``rst_n`` is low and offers line 0 again only after the next ``CTRL.START``. When
+an iteration ends and the run goes on, the sender replays the same block from line 0.
 
 Result port
 ===========
 
-``res_valid`` is high for one cycle at the end of every run, and ``res_data`` changes only in that cycle.
+``res_valid`` is high for one cycle at every end of a run other than by ``rst_n``, and ``res_data`` changes only
+in that cycle and when ``rst_n`` clears it.
 
 .. list-table::
    :header-rows: 1
@@ -181,9 +183,10 @@ Result port
    * - 5
      - framing: a line broke the ``in_last`` rule
 
-The result registers change and ``IRQ.DONE`` is set in the same cycle as ``res_valid``. ``STATUS`` changes in the
-next cycle, together with ``BUSY``, so a read of ``STATUS`` never shows a mix of old and new fields. ``STOP`` and
-``FRAMING`` keep the values of the latest ended run until the next run ends, and ``DONE`` is cleared at a start.
+The result registers change in the ``res_valid`` cycle, and ``IRQ.DONE`` and ``STATUS`` in the next cycle,
+together with ``BUSY``. ``irq`` follows ``IRQ.DONE`` and ``CTRL.IRQ_EN`` one ``clk`` cycle later. A read of
+``STATUS`` never shows a mix of old and new fields. ``STOP`` and ``FRAMING`` keep the values of the latest ended
+run until the next run ends, and ``DONE`` is cleared at a start.
 After a framing stop the iterations-run field counts only the completed iterations.
 
 APB
@@ -191,8 +194,8 @@ APB
 
 The block is an APB slave with wait states. An access starts with ``psel`` high and ``penable`` low for one
 ``pclk`` cycle, and continues with both high until ``pready`` is high, which happens within 16 ``pclk`` cycles.
-``prdata`` and ``pslverr`` are valid in that cycle, and ``pslverr`` is low in every cycle in which ``pready`` is low. Because each access crosses to the core clock and back, it
-takes about five ``pclk`` cycles.
+``prdata`` and ``pslverr`` are valid in that cycle, and ``pslverr`` is low in every cycle in which ``pready`` is
+low. Because each access crosses to the core clock and back, it takes about five ``pclk`` cycles.
 
 An access ends with ``pslverr`` and has no effect when
 
@@ -222,7 +225,7 @@ Reserved bits read as zero and ignore writes.
      - 0 ``START``
      - W
      - 0
-     - writing 1 while idle starts a run; reads as 0
+     - writing 1 while idle starts a run with the other fields of the same write; reads as 0
    * -
      -
      - 1 ``IRQ_EN``
@@ -301,7 +304,7 @@ Reserved bits read as zero and ignore writes.
      - 0 ``DONE``
      - RW1C
      - 0
-     - set at the end of every run, cleared by writing 1
+     - set at every end of a run other than by ``rst_n``, cleared by writing 1
    * - 0x020
      - ``RESULT_RATE``
      - 31 to 0
@@ -380,12 +383,13 @@ Resets
 Each reset must be held low for at least 200 ns. Each asserts at once and releases on the second rising edge of
 its own clock after the port rises.
 
-While ``rst_n`` is low, ``in_ready``, ``res_valid`` and ``irq`` are low and ``res_data`` is zero. Every core register
-takes its reset value, a run in progress ends without a result, and the line slots are emptied. An APB access
-that starts while the core is in reset, or that is in progress when ``rst_n`` falls, ends with ``pslverr`` and
-has no effect, or, if the core had already taken it, it took effect before the reset cleared the registers. The
-core takes accesses again from the third rising edge of ``clk`` after ``rst_n`` rises, one edge after its own
-release, and the APB side has synchronized this by the second rising edge of ``pclk`` after that ``clk`` edge.
+While ``rst_n`` is low, ``in_ready``, ``res_valid`` and ``irq`` are low and ``res_data`` is zero. Every core
+register takes its reset value, a run in progress ends without a result, and the line slots are emptied. An APB
+access that starts while the core is in reset, or that is in progress when ``rst_n`` falls, ends with ``pslverr``
+and has no effect, or, if the core had already taken it, it took effect before the reset cleared the registers.
+Either response can come, and a read that ends normally returns the value from before the reset. The core takes
+accesses again from the third rising edge of ``clk`` after ``rst_n`` rises, one edge after its own release, and
+the APB side has synchronized this by the second rising edge of ``pclk`` after that ``clk`` edge.
 An access whose setup phase is sampled before the third rising edge of ``pclk`` after it ends with ``pslverr``
 and has no effect, and one sampled at that edge or later completes normally. For example, if ``rst_n`` rises
 3 ns before a ``clk`` edge, that edge is the first, the third comes 25 ns later, and the first access to
@@ -394,19 +398,19 @@ set-up and hold window of a ``clk`` edge and that the third ``clk`` edge falls o
 edge. Otherwise either count can be one edge later, as with any synchronizer. The correlation map keeps its
 contents.
 
-While ``presetn`` is low the APB side ignores ``psel``, and ``pready`` and ``pslverr`` are low. An access that
-``presetn`` interrupts takes effect exactly as issued or not at all. The core keeps running, and a run in progress
-continues. The APB side takes no access before the fifth rising edge of ``pclk`` after ``presetn`` rises, so
-``pready`` and ``pslverr`` are low at each of the first five rising edges. The first access after ``presetn``
-rises completes normally.
+``presetn`` resets the APB master too. ``psel`` is low while ``presetn`` is low, and every access after it starts
+with its setup phase. While ``presetn`` is low, ``pready`` and ``pslverr`` are low. An access that ``presetn``
+interrupts takes effect exactly as issued or not at all. The core keeps running, and a run in progress continues.
+The APB side takes no access before the fifth rising edge of ``pclk`` after ``presetn`` rises, so ``pready`` and
+``pslverr`` are low at each of the first five rising edges. The first access after ``presetn`` rises completes
+normally. An access whose setup phase comes before the fifth rising edge of ``pclk`` after ``presetn`` rises waits
+for that edge. While ``rst_n`` is low it then ends with ``pslverr`` at the sixth (with ``scan_mode`` at 1, the third
+and the fourth).
 
 With both resets low together the block behaves as after power-up once both have risen.
-
-An access that is waiting when ``presetn`` rises while ``rst_n`` is low gets no wait state, so it ends with
-``pslverr`` at the sixth rising edge of ``pclk`` after ``presetn`` rises.
 
 With ``scan_mode`` at 1, each reset port reaches its flops directly, around the synchronizer. The core then takes
 accesses from the first rising edge of ``clk`` after ``rst_n`` rises, and the first access to complete normally
 is sampled at the third rising edge of ``pclk`` after that ``clk`` edge. The APB side takes accesses from the
 third rising edge of ``pclk`` after ``presetn`` rises, so ``pready`` and ``pslverr`` are low at each of the first
-three, and the waiting access above ends at the fourth.
+three.

@@ -231,8 +231,10 @@ Replays and the sender
 The block accepts a sample only while a run needs it, so ``in_ready`` is low while the block is idle and after
 the last line of an iteration until the peak unit has decided to go on. It cannot recognize a stale replay, so
 the sender must withdraw ``in_valid`` when ``res_valid`` pulses and must present line 0 of the next block only
-after software has set ``CTRL.START``. Every end of a run, framing included, pulses ``res_valid``, so the sender
-always has this signal. A run that goes on after an iteration expects the replay again from line 0.
+after software has set ``CTRL.START``. Every end of a run other than by ``rst_n``, framing included, pulses
+``res_valid``. ``rst_n`` ends a run without ``res_valid``. The sender is reset with the core. It withdraws
+``in_valid`` while ``rst_n`` is low and offers line 0 again only after the next ``CTRL.START``. A run that goes on
+after an iteration expects the replay again from line 0.
 
 Units
 =====

@@ -29,8 +29,8 @@ Bench runs
        reset in every cycle of a read and of a write handshake. ``core_reset`` also releases ``rst_n`` at 16
        phases of both clocks, each with a write sampled at the last ``pclk`` edge that must end with ``pslverr``
        and one sampled at the first edge that must complete, once in functional mode and once with
-       ``scan_mode`` at 1. ``apb_reset`` releases ``presetn`` while ``rst_n`` is low, in both modes, and checks
-       the edge at which the waiting access ends
+       ``scan_mode`` at 1. ``apb_reset`` releases ``presetn`` while ``rst_n`` is low, in both modes, starts an
+       access at the release and checks the edge at which it ends
    * - ``both_resets``
      - both resets at their minimum length from a random state, and at random offsets of transfers between the
        clocks

@@ -1586,7 +1586,7 @@ module are_tb;
 
         sweep_apb_reset("APB reset sweep");
 
-        // presetn rises while rst_n is still low, with an access waiting at the release. The APB side takes it
+        // presetn rises while rst_n is still low, and an access starts at the release. The APB side takes it
         // at the fifth rising edge of pclk, or the third in scan mode, and refuses it without a wait state.
         for (int scan = 0; scan < 2; scan++) begin
             where = scan == 1 ? "presetn released in core reset, scan mode" : "presetn released in core reset";
