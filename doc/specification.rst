@@ -763,15 +763,23 @@ each bit) are static during a run, so the line sum passes only an AND and the OR
 (``flow/are_eco/eco.tcl``) then works on the base's final database:
 
 1. The fill goes.
-2. Six scan flip-flops with reset, ``u_regs/cfg_bright_exp[0..5]_reg``, join the clock leaf, reset and scan
-   enable of the other ``CTRL`` fields, and enter that register's scan chain ahead of ``cfg_max_iter[0]``.
-   ``u_corr/line_excluded_reg`` joins those of the line sum, ahead of ``line_sum[0]``.
+2. Six scan flip-flops with reset, ``u_regs/cfg_bright_exp[0..5]_reg``, and the line test register
+   ``u_corr/line_excluded_reg`` each take free sites within the span of an existing clock leaf and join that leaf
+   as one more sink, so that the tree gains no buffer and no pin but the new sinks. The leaf clocks flip-flops of
+   the same clock, clock gates, reset and scan enable as the flip-flop's neighbour in the RTL (the other
+   ``CTRL`` fields, or the line sum). Its span is the box of its driver and sinks, 10 um wider on each side, and
+   the place lies within 25 um of one of its sinks, one new flip-flop to a leaf, on a leaf whose clock pins'
+   slew at ss_100C_1v60 on the placement estimate is at most 0.15 ns. Of such places the script takes the one
+   nearest the flip-flop's data: for an exponent bit, the middle of its write data and read data registers,
+   ``cfg_max_iter[0]`` and ``line_sum[0]``; for the line test, ``line_sum[0]``. The flip-flop takes the reset
+   and scan enable nets of the leaf's flip-flop nearest to it and enters that flip-flop's scan chain just ahead
+   of it.
 3. The gates, mapped by Yosys to the kit's cells, take the nets of their ports: the one-hot ``DECODE`` bit of the
    access state (whose place the base's synthesis log gives), the captured request, ``busy``, LS, the read data
    registers' next values for bits 21 to 16, and ``acc_write``, whose loads move to the gates' output.
-4. Each flip-flop starts at the middle of its clock leaf's sinks and each gate at the mean place of the cells
-   it connects to. They are legalized with every base cell locked, and the resizer then sizes the new cells and
-   buffers the new nets, with every base cell and net left alone.
+4. Each gate starts at the mean place of the cells it connects to. The gates are legalized with every base cell
+   and the new flip-flops locked, and the resizer then sizes the gates and buffers the new nets, with every base
+   cell and net and the new flip-flops left alone.
 5. The nets whose pins changed lose their wires. A new net gets guides over its pins' box, and a base net keeps
    its guides from the global route and gets a box from each new pin to its nearest base pin. The global router
    is left out, since in the crowded logic it sent the new nets far round the overflow. The detailed router's

@@ -84,8 +84,8 @@ reason = "bits 7 to 3 of the result word are zero in the interface's result form
 [frozen]
 start = "$base/final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.cfg_bright_exp*", "u_corr.line_excluded_reg", "clk_eco_bright_exp*"]
-reason = "the rule's cells take free sites of the routed base, whose cells keep their places; the line test register is a new sink of an existing clock leaf, and the six exponent flip-flops hang on new leaf buffers from an existing branch"
+except = ["u_regs.cfg_bright_exp*", "u_corr.line_excluded_reg"]
+reason = "the rule's cells take free sites of the routed base, whose cells keep their places; the six exponent flip-flops and the line test register are new sinks of existing clock leaves"
 
 [[goal]]
 figure = "eco_cells"

@@ -2,6 +2,7 @@
 source flow/are/settings.tcl
 source flow/lib/flow.tcl
 source flow/lib/finish.tcl
+source flow/are_eco/leaves.tcl
 package require json
 
 set eco_dir [expr {[info exists ::env(ARE_ECO_DIR)] ? $::env(ARE_ECO_DIR) : "build/are_eco"}]
@@ -101,56 +102,134 @@ if {$acc_write eq "NULL"} {
 }
 dict set port_nets acc_write_base 0 $acc_write
 
-# Exponent flip-flops
-# They share the clock leaf, reset and scan enable of the CTRL register's other fields, and enter that
-# register's scan chain just ahead of its first flip-flop.
-set neighbour u_regs/cfg_max_iter\\\[0\\\]_reg
+# New flip-flops
+# Six exponent flip-flops and the line test register, each with new nets on D and Q. Their clock, reset,
+# scan enable and scan chain place come with their leaf below.
 set flop_master [$db findMaster sky130_fd_sc_hd__sdfrtp_1]
 set added {}
-set scan_in [eco_pin_net $neighbour SCD]
 set flops {}
-for {set bit 0} {$bit < 6} {incr bit} {
-    set flop [odb::dbInst_create $block $flop_master "u_regs/cfg_bright_exp\\\[$bit\\\]_reg"]
-    lappend added $flop
-    lappend flops $flop
-    set q [odb::dbNet_create $block "cfg_bright_exp\\\[$bit\\\]"]
-    set d [odb::dbNet_create $block "u_regs/cfg_bright_exp_next\\\[$bit\\\]"]
+proc eco_flop {name d_name q_name} {
+    set flop [odb::dbInst_create $::block $::flop_master $name]
+    set q [odb::dbNet_create $::block $q_name]
+    set d [odb::dbNet_create $::block $d_name]
     [$flop findITerm Q] connect $q
     [$flop findITerm D] connect $d
-    foreach pin {CLK RESET_B SCE} {
-        set net [eco_pin_net $neighbour $pin]
-        [$flop findITerm $pin] connect $net
-    }
-    [$flop findITerm SCD] connect $scan_in
-    set scan_in $q
+    lappend ::added $flop
+    lappend ::flops $flop
+    return [list $flop $d $q]
+}
+for {set bit 0} {$bit < 6} {incr bit} {
+    lassign [eco_flop "u_regs/cfg_bright_exp\\\[$bit\\\]_reg" "u_regs/cfg_bright_exp_next\\\[$bit\\\]" \
+        "cfg_bright_exp\\\[$bit\\\]"] flop d q
     dict set port_nets bright_exp $bit $q
     dict set port_nets bright_exp_next $bit $d
 }
-set neighbour_scd [[eco_inst $neighbour] findITerm SCD]
-$neighbour_scd disconnect
-$neighbour_scd connect $scan_in
-set chain_entries [list $neighbour $flops]
-
-# Line test register
-# It shares the clock leaf, reset and scan enable of the line sum, and enters the line sum's scan chain just
-# ahead of its bit 0.
-set sum_neighbour u_corr/line_sum\\\[0\\\]_reg
-set flop [odb::dbInst_create $block $flop_master u_corr/line_excluded_reg]
-lappend added $flop
-lappend flops $flop
-set q [odb::dbNet_create $block u_corr/line_excluded]
-set d [odb::dbNet_create $block u_corr/line_bright]
-[$flop findITerm Q] connect $q
-[$flop findITerm D] connect $d
-foreach pin {CLK RESET_B SCE SCD} {
-    [$flop findITerm $pin] connect [eco_pin_net $sum_neighbour $pin]
-}
-set sum_scd [[eco_inst $sum_neighbour] findITerm SCD]
-$sum_scd disconnect
-$sum_scd connect $q
+lassign [eco_flop u_corr/line_excluded_reg u_corr/line_bright u_corr/line_excluded] flop d q
 dict set port_nets line_excluded 0 $q
 dict set port_nets line_bright 0 $d
-lappend chain_entries $sum_neighbour [list $flop]
+
+# Clock leaves of the new flip-flops
+# Each new flip-flop takes free sites within the span of an existing clock leaf and joins that leaf as one more
+# sink, so that the tree gains no buffer and no pin but the new sink. The leaf clocks flip-flops of the same
+# clock, clock gates and polarity as the flip-flop's neighbour in the RTL (the CTRL register's other fields for
+# the exponent, the line sum for the line test), with the same reset and scan enable; the new flip-flop takes
+# the reset and scan enable nets of the leaf's flip-flop nearest to it, and enters that flip-flop's scan chain
+# just ahead of it. The place is the free stretch nearest the flip-flop's data: for an exponent bit, the middle
+# of its write data and read data registers, the CTRL register's bit 0 of MAX_ITER and the line sum's bit 0;
+# for the line test, the line sum's bit 0. A place is taken where it lies within the leaf's span (the box of its
+# driver and sinks, 10 um wider on each side) and within 25 um of one of its sinks, one new flip-flop to a leaf,
+# on a leaf whose clock pins' slew at ss_100C_1v60 on the placement estimate is at most eco_leaf_slew_ns.
+set eco_leaf_margin [flow_dbu 10.0]
+set eco_leaf_reach [flow_dbu 25.0]
+set eco_leaf_slew_ns 0.15
+set chain_members [dict create]
+set chains_in [open $base_dir/scan_chains.txt r]
+while {[gets $chains_in line] >= 0} {
+    foreach member [lrange $line 3 end] {
+        dict set chain_members $member [lindex $line 1]
+    }
+}
+close $chains_in
+estimate_parasitics -placement
+set leaf_slews [dict create]
+proc eco_leaf_slew {name} {
+    if {![dict exists $::leaf_slews $name]} {
+        set slew 0.0
+        foreach iterm [[$::block findNet $name] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+        }
+        dict set ::leaf_slews $name $slew
+    }
+    return [dict get $::leaf_slews $name]
+}
+proc eco_leaf_slew_ok {name} {
+    return [expr {[eco_leaf_slew $name] <= $::eco_leaf_slew_ns}]
+}
+proc eco_centre {names} {
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+        set box [[eco_inst $name] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]]
+}
+set flop_width [$flop_master getWidth]
+set flop_height [$flop_master getHeight]
+set stretches [leaves_free_stretches $flop_width]
+puts "eco: [llength $stretches] free stretches of at least [format %.2f [flow_um $flop_width]] um"
+set neighbours [dict create]
+set targets [dict create]
+for {set bit 0} {$bit < 6} {incr bit} {
+    set field [expr {16 + $bit}]
+    dict set neighbours [lindex $flops $bit] u_regs/cfg_max_iter\\\[0\\\]_reg
+    dict set targets [lindex $flops $bit] [eco_centre [list "u_regs/request_data\\\[$field\\\]_reg" \
+        "u_regs/apb_rdata\\\[$field\\\]_reg" u_regs/cfg_max_iter\\\[0\\\]_reg u_corr/line_sum\\\[0\\\]_reg]]
+}
+dict set neighbours [lindex $flops 6] u_corr/line_sum\\\[0\\\]_reg
+dict set targets [lindex $flops 6] [eco_centre [list u_corr/line_sum\\\[0\\\]_reg]]
+set leaf_sets [dict create]
+set used {}
+set chain_entries {}
+foreach flop $flops {
+    set neighbour [dict get $neighbours $flop]
+    if {![dict exists $leaf_sets $neighbour]} {
+        dict set leaf_sets $neighbour [leaves_of [eco_inst $neighbour] $chain_members]
+        puts "eco: [dict size [dict get $leaf_sets $neighbour]] clock leaves share the clock, reset and scan\
+            enable of $neighbour"
+    }
+    set target [dict get $targets $flop]
+    set choice [leaves_choose [dict get $leaf_sets $neighbour] stretches $flop_width $flop_height $target \
+        $eco_leaf_margin $eco_leaf_reach $used eco_leaf_slew_ok]
+    if {![llength $choice]} {
+        flow_fail "eco: no free place within an existing clock leaf for [$flop getName]"
+    }
+    lassign $choice leaf sink x y orient
+    lappend used $leaf
+    foreach pin {CLK RESET_B SCE} {
+        [$flop findITerm $pin] connect [eco_pin_net [$sink getName] $pin]
+    }
+    set sink_scd [$sink findITerm SCD]
+    set scan_in [$sink_scd getNet]
+    if {$scan_in eq "NULL"} {
+        flow_fail "eco: [$sink getName] has no scan input"
+    }
+    [$flop findITerm SCD] connect $scan_in
+    $sink_scd disconnect
+    $sink_scd connect [[$flop findITerm Q] getNet]
+    lappend chain_entries [$sink getName] [list $flop]
+    $flop setOrient $orient
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+    lassign $target tx ty
+    puts [format "eco: %s on leaf %s (slew %.3f ns) beside %s, %.1f um from its target" [$flop getName] $leaf \
+        [eco_leaf_slew $leaf] [$sink getName] \
+        [flow_um [expr {abs($x + $flop_width / 2 - $tx) + abs($y + $flop_height / 2 - $ty)}]]]
+}
 
 # Read data of the exponent, and the accumulate enable after the line test
 for {set bit 0} {$bit < 6} {incr bit} {
@@ -218,9 +297,9 @@ global_connect
 puts "eco: [llength $added] cells added, $gate_count of them gates"
 
 # Placement
-# The exponent flip-flops start at the middle of their clock leaf's sinks, so that the leaf keeps its
-# length. Each gate starts at the mean place of the cells that it connects to, a few times over so that
-# gates between new cells follow them. The new cells are then legalized with every base cell locked.
+# The new flip-flops keep their places on their leaves. Each gate starts at the mean place of the cells that it
+# connects to, a few times over so that gates between new cells follow them. The gates are then legalized with
+# every base cell and the new flip-flops locked.
 proc eco_mean_place {inst placed} {
     set sum_x 0.0
     set sum_y 0.0
@@ -253,7 +332,8 @@ proc eco_mean_place {inst placed} {
 proc eco_legalize {} {
     set locked {}
     foreach inst [$::block getInsts] {
-        if {[dict exists $::base_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {([dict exists $::base_places [$inst getName]] || $inst in $::flops) && \
+                [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -270,20 +350,6 @@ foreach inst [$block getInsts] {
         dict set placed [$inst getName] [$inst getLocation]
     }
 }
-foreach flop $flops {
-    set sum_x 0.0
-    set sum_y 0.0
-    set sinks 0
-    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [dict exists $placed [[$iterm getInst] getName]]} {
-            lassign [dict get $placed [[$iterm getInst] getName]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr sinks
-        }
-    }
-    dict set placed [$flop getName] [list [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]]
-}
 for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $added {
         if {$inst in $flops} {
@@ -296,6 +362,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 foreach inst $added {
+    if {$inst in $flops} {
+        continue
+    }
     if {![dict exists $placed [$inst getName]]} {
         flow_fail "eco: [$inst getName] connects to no placed cell"
     }
@@ -305,6 +374,9 @@ foreach inst $added {
 eco_legalize
 set moved 0
 foreach inst $added {
+    if {$inst in $flops} {
+        continue
+    }
     lassign [dict get $placed [$inst getName]] x y
     lassign [$inst getLocation] new_x new_y
     set moved [expr {max($moved, abs($new_x - $x) + abs($new_y - $y))}]
@@ -314,9 +386,9 @@ puts "eco: new cells legalized, at most [format %.1f [flow_um $moved]] um from t
 # Repair of the new nets
 # The mapped gates are the smallest that do the function, and the line test's output runs from the line
 # sum to the accumulate enable's loads. Every base net is left alone, and so is every base cell but the
-# loads of new nets, which the resizer must be able to move to a buffer. Only the new cells are then sized
-# and only the new nets buffered for the SDC's slew and capacitance limits; the final check below fails
-# if a base cell changed.
+# loads of new nets, which the resizer must be able to move to a buffer. Only the new gates are then sized
+# and only the new nets buffered for the SDC's slew and capacitance limits; the new flip-flops keep their
+# size and place on their leaves. The final check below fails if a base cell changed.
 proc eco_new_load {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -338,112 +410,15 @@ proc eco_base_untouched {flag} {
             $net setDoNotTouch $flag
         }
     }
+    foreach flop $::flops {
+        $flop setDoNotTouch $flag
+    }
 }
 eco_base_untouched 1
 estimate_parasitics -placement
 repair_design
 eco_legalize
 eco_base_untouched 0
-
-# Clock leaves of the exponent flip-flops
-# The legalizer spreads the new flip-flops over the crowded rows around their leaf: on the CTRL register's leaf
-# they put 14 clock pins over the clock slew limit (runs/eco_02: 240.7 ps), and one leaf buffer of their own at
-# their middle still left 212 ps on 6 pins, with one flip-flop 270 um away (runs/eco_03, first run). They take
-# leaf buffers of their own, of the leaf driver's master, one for each group of flip-flops within 60 um of the
-# group's first, at the group's middle, after the new cells' last legalization, under one more buffer on the
-# same branch net as that leaf.
-set exp_flops [lrange $flops 0 5]
-set leaf_net [[[lindex $exp_flops 0] findITerm CLK] getNet]
-set leaf_driver NULL
-foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set leaf_driver [$iterm getInst]
-    }
-}
-if {$leaf_driver eq "NULL"} {
-    flow_fail "eco: the clock leaf [$leaf_net getName] has no driver"
-}
-set branch_net NULL
-foreach iterm [$leaf_driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        set branch_net [$iterm getNet]
-    }
-}
-if {$branch_net eq "NULL"} {
-    flow_fail "eco: the clock leaf driver [$leaf_driver getName] has no input net"
-}
-set leaf_master [$leaf_driver getMaster]
-set group_reach [flow_dbu 60.0]
-set groups {}
-foreach flop $exp_flops {
-    lassign [$flop getLocation] x y
-    set joined 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-        lassign [lindex [lindex $groups $index] 0] first_x first_y
-        if {abs($x - $first_x) + abs($y - $first_y) <= $group_reach} {
-            set group [lindex $groups $index]
-            lappend group [list $x $y $flop]
-            lset groups $index $group
-            set joined 1
-            break
-        }
-    }
-    if {!$joined} {
-        lappend groups [list [list $x $y $flop]]
-    }
-}
-# The group leaves hang from one buffer of their own on the branch net, at the middle of all six flip-flops, so
-# that the branch gains one pin and not one for each group: with a pin for each of five groups spread over the
-# rows, the branch's extra wire made its other leaves later, and the CTRL leaf's port registers moved 0.2 ns
-# off the mean (runs/eco_04).
-# A clock buffer of the leaf driver's master, its input on one net and its output on a new clock net
-proc eco_clock_buffer {name input_net} {
-    set buffer [odb::dbInst_create $::block $::leaf_master $name]
-    set output_net [odb::dbNet_create $::block ${name}_net]
-    $output_net setSigType CLOCK
-    foreach mterm [$::leaf_master getMTerms] {
-        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        if {[$mterm getIoType] eq "INPUT"} {
-            [$buffer findITerm [$mterm getName]] connect $input_net
-        } elseif {[$mterm getIoType] eq "OUTPUT"} {
-            [$buffer findITerm [$mterm getName]] connect $output_net
-        }
-    }
-    return [list $buffer $output_net]
-}
-lassign [eco_clock_buffer clk_eco_bright_exp_root $branch_net] exp_root exp_root_net
-set sum_x 0
-set sum_y 0
-foreach flop $exp_flops {
-    lassign [$flop getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-$exp_root setLocation [expr {$sum_x / 6}] [expr {$sum_y / 6}]
-$exp_root setPlacementStatus PLACED
-set index 0
-foreach group $groups {
-    lassign [eco_clock_buffer clk_eco_bright_exp_$index $exp_root_net] exp_leaf exp_net
-    set sum_x 0
-    set sum_y 0
-    foreach member $group {
-        lassign $member x y flop
-        set clk_pin [$flop findITerm CLK]
-        $clk_pin disconnect
-        $clk_pin connect $exp_net
-        incr sum_x $x
-        incr sum_y $y
-    }
-    $exp_leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $exp_leaf setPlacementStatus PLACED
-    puts "eco: exponent flip-flop leaf [$exp_leaf getName] ([$leaf_master getName]) for [llength $group] flip-flops"
-    incr index
-}
-global_connect
-eco_legalize
-puts "eco: exponent flip-flops on $index leaves of their own under [$exp_root getName] from [$branch_net getName], beside [$leaf_driver getName]"
 
 set added {}
 set touched [dict create]
