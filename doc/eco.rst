@@ -7,11 +7,11 @@ a range line whose intensity sum LS is above 2^e is left out of the cross-spectr
 the contrast sums. The exponent resets to 0, which turns the rule off, so the revision behaves as the base until
 software sets it. The interface document gives the field, and the specification the rule.
 
-The revision is the base's routed database with 198 cells added by a script (runs/eco_06, on the base of
-runs/route_16; 199 on the runs/route_12 base, runs/eco_05, and 169 on the first floorplan's base, runs/eco_01).
-Macros, pins, the grid and the clock tree are the base's (the tree gains five buffers under one new pin of a
-branch net), every base cell keeps its place, and the base's RTL and scripts stay as they are, so ``make``
-still rebuilds the base unchanged. The integration notes list what the chip sees as the same and as different.
+The revision is the base's routed database with 193 cells added by a script (runs/eco_07, on the base of
+runs/route_16 as the release run of 1d03d95 rebuilt it). Macros, pins, the grid and the clock tree are the base's:
+the seven new flip-flops join existing clock leaves as new sinks, the tree gains no buffer and no pin beside them,
+every base cell keeps its place, and the base's RTL and scripts stay as they are, so ``make`` still rebuilds the
+base unchanged. The integration notes list what the chip sees as the same and as different.
 
 Building it
 ===========
@@ -44,8 +44,9 @@ needed. The steps have targets of their own.
      - ``make eco-picture``
      - ``build/are_eco/eco.png``
 
-The script's steps (fill removed, flip-flops and gates connected, placed with every base cell locked, the changed
-nets routed again, fill back) are described in the specification, section Bright-target revision.
+The script's steps (fill removed, flip-flops placed on existing clock leaves, gates connected and legalized with
+every base cell locked, the changed nets routed again, fill back) are described in the specification, section
+Bright-target revision. ``flow/are_eco/leaves.tcl`` finds the leaves and their free sites.
 
 The RTL patch adds the register ``cfg_bright_exp`` to the register file. A ``CTRL`` write loads it, and like every
 configuration write it is refused while the core is busy. It reads back in ``CTRL`` bits 21 to 16 and goes to the
@@ -58,9 +59,10 @@ Proof
 
 ``make signoff`` runs ``signoff run signoff/are_eco.toml -D build=build/are_eco -D base=build/are``. The
 configuration includes the base's locked limits and adds a ``[frozen]`` table on the base's final database and a
-goal on the cells added and moved. Every check below passed in the sign-off run of runs/eco_06, on the base of
-runs/route_16, as it did in runs/eco_05 on the runs/route_12 base and in ``make signoff`` of d3cfbd9 on the first
-floorplan's (runs/eco_01).
+goal on the cells added and moved. Every check below passed in the sign-off run of runs/eco_07, on the base of
+runs/route_16 as the release run of 1d03d95 rebuilt it. The frozen check's exception names only the change's seven
+flip-flops, which are new sinks of existing leaves; on the layout of the earlier form of the script, whose
+exponent flip-flops hung on five new clock buffers, the same check fails on those five buffers (runs/eco_07).
 
 .. list-table::
    :header-rows: 1
@@ -73,23 +75,22 @@ floorplan's (runs/eco_01).
    * - ``rtl``
      - the final netlist against the patched RTL itself
    * - ``frozen``
-     - pins, pin order, outline, placement and clock tree against the base, the seven new clock sinks and the
-       five new clock buffers excepted: no change, and 198 cells added, none moved, removed or resized
+     - pins, pin order, outline, placement and clock tree against the base, the seven new flip-flops excepted as
+       new sinks: no change, and 193 cells added, none moved, removed or resized
    * - ``goals``
-     - the cells added and moved, at most 250: 198
+     - the cells added and moved, at most 250: 193
    * - ``bench``, ``gatesim``, ``coverage``, ``mutants``
      - the patched bench's twelve runs on the patched RTL and on the netlists
 
 Both equivalence checks hold ``scan_en`` and ``scan_mode`` at 0. The scan path is checked instead by
-``make check-scan``, which shifts through all eight chains of the ECO's final netlist; it passed on the databases
-of runs/eco_01 to runs/eco_05 and on the same layout as runs/eco_06's in the release run of 6e7afb4
-(runs/release_1.1).
+``make check-scan``, which shifts through all eight chains of the ECO's final netlist; it passed on runs/eco_07's
+layout in the release run of 1d03d95 (runs/release_1.2).
 
 Added cells
 ===========
 
-The cells are counted by kind from ``build/are_eco/gates_stat.txt`` and the script's log of runs/eco_06 (165
-cells of the gates, 198 after the repair of the new nets and the clock buffers).
+The cells are counted by kind from ``build/are_eco/gates_stat.txt`` and the script's log of runs/eco_07 (165
+cells of the gates, 193 after the repair of the new nets).
 
 .. list-table::
    :header-rows: 1
@@ -110,28 +111,24 @@ cells of the gates, 198 after the repair of the new nets and the clock buffers).
      - 19
      - drive and delay of the gates' nets
    * - buffers of the repair
-     - 28 (4 on the first floorplan's base)
+     - 28
      - added on the new nets after placement
-   * - clock buffers
-     - 5
-     - ``clkbuf_8``: one on the CTRL leaf's branch net, and under it one leaf for each group of exponent
-       flip-flops within 60 um (four groups of 1, 2, 1 and 2)
    * - Total
-     - 198
+     - 193
      -
 
-The 158 cells of the mapped gates are the middle three rows. Each new flip-flop shares the reset and scan enable
-of its neighbour. ``line_excluded`` shares its neighbour's clock leaf too; the six exponent flip-flops, which the
-legalizer spreads over the crowded rows round their neighbour, hang on leaf buffers of their own, one for each
-group within 60 um, under one more buffer on the branch net of their neighbour's leaf. On that leaf itself, 14
-clock pins saw 240.7 ps of slew at tt_025C_1v80 against 150 ps (runs/eco_02), and on one leaf buffer at their
-middle 6 pins saw 212 ps (runs/eco_03, first run). With each group's leaf on the branch net itself, the branch's
-extra wire made the neighbour's leaf later, and a base port register moved over the port register skew limit
-(runs/eco_04: 0.649 ns against 0.5 ns); with one pin on the branch the base's port register skew holds (0.457 ns
-on the runs/route_12 base, runs/eco_05, and 0.325 ns on the runs/route_16 base, runs/eco_06). The six exponent
-bits enter the scan chain just ahead of ``cfg_max_iter[0]`` and ``line_excluded`` just ahead of ``line_sum[0]``,
-both in chain 2. The gates sit in free sites round the line sum's registers in the spine, and 256 nets were routed
-again (runs/eco_06; 257 in runs/eco_05, whose ``eco_cells.png`` shows the new cells, and 227 in runs/eco_01).
+The 158 cells of the mapped gates are the middle three rows. Each new flip-flop joins an existing clock leaf of
+its neighbour's clock, with no clock gate between, whose flip-flops share its neighbour's reset and scan enable
+(114 such leaves), at free sites within the leaf's span and within 25 um of one of its sinks, one new flip-flop
+to a leaf. It takes the reset and scan enable nets of that leaf's nearest flip-flop and enters the scan chain just
+ahead of it. In runs/eco_07 the exponent bits sit on six leaves of the spine, among the register file's
+configuration registers and the correlate unit's sums, 51 to 196 um from the middle of their data, ahead of
+``cfg_rate_init[23]``, ``cfg_rate_init[29]``, ``sum2[28]``, ``sum1[25]``, ``sum1[28]`` and ``cfg_rate_gain[5]``;
+``line_excluded`` sits on a leaf of the line sum, 55 um from ``line_sum[0]``, ahead of ``line_sum[11]``. Four
+enter chain 3 and three chain 2. The clock pins of every leaf stay under the clock slew limit (135.34 ps at
+tt_025C_1v80 at worst, on a base flip-flop, against 150 ps), and the port register skew stays near the base's
+(0.327 ns at ss_100C_1v60 against 0.325 ns). The gates sit in free sites round the line sum's registers and the
+register file's, and 268 nets were routed again (runs/eco_07).
 
 Seven flip-flops
 ----------------
@@ -165,22 +162,22 @@ the ten-bit word offset and ``busy``.
 
 Finally, the gates are mapped for delay like the base, since the test joins the accumulate enable's path to the
 banks. The mapping buffers and sizes the nets, which gives the 19 buffers and inverters, and the repair after
-placement adds 28 more buffers on the runs/route_16 base (runs/eco_06; four on the first floorplan's).
+placement adds 28 more buffers on the runs/route_16 base (runs/eco_07).
 
 What stays open
 ===============
 
 The revision inherits every miss of the base, so it is not signed off either. Its sign-off run ends
 ``SIGNOFF OPEN`` for ``are_eco`` with the base's six open checks, each under its row in ``signoff/pending``,
-and the record runs/eco_06 compares every figure with runs/eco_05 and gives the base's (runs/route_16). Its
+and the record runs/eco_07 compares every figure with runs/eco_06 and gives the base's (runs/route_16). Its
 clocks check passes. The change itself adds the following.
 
-- Setup at ss_100C_1v60 misses on the base's path from the butterfly to working bank 0's write data by 0.872 ns,
-  at 34 endpoints against the base's 31, and hold at tt_025C_1v80 by 0.020 ns on the base's bank 3 read address
+- Setup at ss_100C_1v60 misses on the base's path from the butterfly to working bank 0's write data by 0.866 ns,
+  at 32 endpoints against the base's 31, and hold at tt_025C_1v80 by 0.022 ns on the base's bank 3 read address
   (the base: 0.019 ns).
-- The change adds no antenna diodes, and its nets were not repaired for antennas, so 67 nets break an antenna
+- The change adds no antenna diodes, and its nets were not repaired for antennas, so 63 nets break an antenna
   rule against the base's 56.
-- The nets routed again add router markers: the GDS has 8,197 DRC violations against the base's 6,442, and two
-  routed-again wires touch a 32x512 SRAM master's inner met2 and met4 at its edge.
+- The nets routed again add router markers: the command counts 17,741 routing violations against the base's
+  16,355, and the GDS has 7,446 DRC violations against 6,442.
 - No bench case reaches a line sum of exactly 2^e, so the bench cannot tell ``>`` from ``>=`` there. The model's
   own test covers that case, and the equivalence checks prove the netlist equal to the RTL for it.

@@ -11,16 +11,17 @@ specified in the specification and the interface document.
 Neither revision is signed off. The base's detailed route is not finished, so its GDS still has DRC violations
 and shorts, and setup at ss_100C_1v60 misses (see Status). The base's figures below come from the layout of
 record, the final layout of the current floorplan with a buffer at the signal ports and the clock tree that the
-flow builds since 6e7afb4, and its sign-off run (runs/route_16). The release run of 6e7afb4 (runs/release_1.1)
-rebuilt the same layout from a clean checkout, with a final DEF and netlist identical to runs/route_16's, and the
-base's hand-off views are written from its database. The layout has the floorplan, pins, grid, placement and scan
-chains of runs/route_09, which had no port buffers, and differs from the earlier layout of record (runs/route_12)
-only in its clock tree. The figures of ``are_eco`` are those of runs/eco_06, built on the runs/route_16 base by
-the current ECO script. The release run built the same ECO layout (its final DEF and netlist are identical to
-runs/eco_06's), and the ECO revision's hand-off views are written from its database. Figures marked runs/eco_05
-come from the same script on the runs/route_12 base, those marked runs/eco_02 to runs/eco_04 from earlier forms
-of the change's clock buffers, and those marked runs/eco_01 were built on the first floorplan. Each figure names
-the run that gave it, so that it can be replaced when the block is rebuilt.
+flow builds since 6e7afb4, and its sign-off run (runs/route_16). The release runs of 6e7afb4 (runs/release_1.1)
+and of 1d03d95 (runs/release_1.2) rebuilt the same layout from a clean checkout, with every figure of the
+sign-off command equal to runs/route_16's, and the base's hand-off views are written from runs/release_1.2's
+database. The layout has the floorplan, pins, grid, placement and scan chains of runs/route_09, which had no port
+buffers, and differs from the earlier layout of record (runs/route_12) only in its clock tree. The figures of
+``are_eco`` are those of runs/eco_07, the current ECO script on that base as the release run of 1d03d95 built it,
+and the ECO revision's hand-off views are written from its database. Figures marked runs/eco_06 and runs/eco_05
+come from the earlier form of the script, whose exponent flip-flops hung on clock buffers of their own, on the
+runs/route_16 and runs/route_12 bases, those marked runs/eco_02 to runs/eco_04 from earlier forms of those
+buffers, and those marked runs/eco_01 were built on the first floorplan. Each figure names the run that gave it,
+so that it can be replaced when the block is rebuilt.
 
 Outline and pins
 ================
@@ -120,11 +121,10 @@ ss_100C_1v60, over both limits, 1.967 and 0.350 ns at tt_025C_1v80 and 1.266 and
 modes. Run with the sign-off command's SPEF of each corner on the same layout (runs/route_16), the script gives
 3.594 and 0.657 ns at ss_100C_1v60, 1.984 and 0.371 ns at tt_025C_1v80 and 1.279 and 0.234 ns at ff_n40C_1v95. On
 the runs/route_12 layout the command's SPEF and the hand-off SPEF gave 3.786 and 3.761 ns at ss_100C_1v60
-(runs/route_16). The ECO revision gives 3.966 ns and 1.023 ns of skew at ss_100C_1v60 with its hand-off SPEF, over
-both limits, 2.201 and 0.584 ns at tt_025C_1v80 and 1.418 and 0.369 ns at ff_n40C_1v95 (runs/release_1.1), and 3.987
-and 1.050 ns at ss_100C_1v60 and 0.607 ns of skew at tt_025C_1v80 on the command's SPEF (runs/eco_06), its exponent
-flip-flops, one buffer deeper than their neighbours, being the latest sinks. The figures below are the sign-off
-command's clock arrivals on the base layout (runs/route_16), as its timing sessions of each corner list them. They
+(runs/route_16). The ECO revision, whose new flip-flops are sinks of existing leaves, gives 3.583 ns and
+0.639 ns of skew at ss_100C_1v60 with its hand-off SPEF at the base's latest sink, over both limits, 1.971 and
+0.354 ns at tt_025C_1v80 and 1.268 and 0.219 ns at ff_n40C_1v95 (runs/release_1.2). The figures below are the
+sign-off command's clock arrivals on the base layout (runs/route_16), as its timing sessions of each corner list them. They
 cover the clock pins of the 4,824 flip-flops on ``clk`` and leave out the sixteen SRAM clock pins.
 
 .. list-table::
@@ -280,11 +280,11 @@ crosses a clock domain.
    * - 2
      - ``clk``
      - 689
-     - 696
+     - 692
    * - 3
      - ``clk``
      - 690
-     - 690
+     - 694
    * - 7
      - ``pclk``
      - 89
@@ -292,21 +292,21 @@ crosses a clock domain.
 
 The base's lengths are those of runs/release_1.1, whose chain list is the same file as that of the runs/route_12
 layout, stitched on the placement of runs/route_08. They are the same as on the first floorplan (runs/route_05).
-The ECO revision's lengths are those of runs/eco_06, built on the runs/route_16 base (the same chain list as in
-runs/release_1.1), whose seven new flip-flops
-all joined chain 2 (696 flip-flops), as they did on the runs/route_12 base (runs/eco_05) and on the first
-floorplan (runs/eco_01). The chains are stitched by location after global placement
-(``flow/are/scan_stitch.tcl``). Each clock's flip-flops are ordered along a space-filling curve over the core and
-cut into chains of equal length, each starting at the end nearest its ``scan_in`` pin.
+The ECO revision's lengths are those of runs/eco_07, built on the runs/route_16 base (the same chain list as in
+runs/release_1.1 and runs/release_1.2). Each of its seven new flip-flops enters the chain of the base flip-flop
+beside it on its clock leaf, just ahead of it: three join chain 2 and four chain 3. The chains are stitched by
+location after global placement (``flow/are/scan_stitch.tcl``). Each clock's flip-flops are ordered along a
+space-filling curve over the core and cut into chains of equal length, each starting at the end nearest its
+``scan_in`` pin.
 
 ``make place`` writes the chain list ``build/are/scan_chains.txt``, and ``make eco`` writes that of the ECO
 revision, ``build/are_eco/scan_chains.txt``. Each line gives the chain, its clock, its length and its flip-flops
 from ``scan_in`` to ``scan_out``. ``make check-scan`` simulates a shift through every chain of the final netlist. It
 passed on both revisions of the first floorplan (runs/route_05, runs/eco_01) and on both of the new one
-(runs/route_09, runs/route_12, runs/eco_02 to runs/eco_05), and on the base of the release run of 6e7afb4
-(runs/release_1.1). It passed on the ECO revision of that run too. The SRAMs are outside the chains, and they have
-no built-in self-test. Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the constraints and
-has not been timed on its own, and no test patterns come with the block.
+(runs/route_09, runs/route_12, runs/eco_02 to runs/eco_05), on both revisions of the release run of 6e7afb4
+(runs/release_1.1) and on both of the release run of 1d03d95 (runs/release_1.2). The SRAMs are outside the chains,
+and they have no built-in self-test. Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the
+constraints and has not been timed on its own, and no test patterns come with the block.
 
 Revisions
 =========
@@ -325,25 +325,27 @@ by ``make eco-views``. The bright-target revision document describes how the cha
      - the bright-target exponent, reset to 0, which turns the rule off
    * - Cells
      - the base
-     - the base and 198 more, none moved (runs/eco_06)
-   * - Scan chain 2
-     - 689 flip-flops (runs/release_1.1)
-     - 696 flip-flops (runs/eco_06)
+     - the base and 193 more, none moved (runs/eco_07)
+   * - Scan chains 2 and 3
+     - 689 and 690 flip-flops (runs/release_1.1)
+     - 692 and 694 flip-flops (runs/eco_07)
    * - LEF
      - the same file
-     - the same file (hand-off views of runs/release_1.1)
+     - the same file (hand-off views of runs/release_1.2)
    * - SDC of each mode
      - ``u_bank2.p1_rdata[23]_reg`` as the reference register of ``clk``
-     - the base's constraints, with ``ib_p1_rdata[18]_reg`` as the reference register of ``clk`` (hand-off views
-       of runs/release_1.1)
+     - the same files (hand-off views of runs/release_1.2)
    * - Outline, pins, grid, clock tree
      - the same
-     - the same
+     - the same; the seven new flip-flops are new sinks of existing leaves, and the tree has no other change
+       (the sign-off command's frozen check, runs/eco_07)
    * - Liberty of each corner
      - its own
-     - arcs within 0.01 ns of the base's, except the longest clock path of ``clk`` (rising edge 3.654, 2.029 and
-       1.306 ns at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95), where the exponent flip-flops are the latest sinks
-       (hand-off Liberty of runs/release_1.1)
+     - the longest clock path of ``clk`` (rising edge) 3.289, 1.811 and 1.164 ns at ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95 against the base's 3.281, 1.806 and 1.161 ns; every table value within 0.056 ns of the base's,
+       the largest differences on the clock-to-output arcs of ``res_data[41]``, ``res_data[46]`` and
+       ``res_data[54]`` and of ``scan_out[7]``, whose nets pass near the nets routed again (hand-off Liberty of
+       runs/release_1.2)
    * - Netlist, SPEF, GDS, database
      - each revision's own
      - each revision's own
@@ -453,10 +455,8 @@ hand-off timing, with the flow's own extraction, reads -0.840 ns of setup over 2
 runs/release_1.1). The command's figures above are the ones that sign-off judges.
 
 The ECO revision's sign-off run on the runs/route_16 base ends ``SIGNOFF OPEN`` with 23 checks passing and leaves
-the base's six classes open: setup -0.872 ns at ss_100C_1v60 at 34 endpoints, hold -0.020 ns at tt_025C_1v80,
-17,652 routing and 8,197 DRC violations, 383 shorts and two wires at an SRAM edge, 67 nets over an antenna rule,
-and 6,229 slew and 62 capacitance pins (runs/eco_06). Its clocks check passes: its new flip-flops' clock slew with
-their own clock buffers (142.58 ps at tt_025C_1v80 against 150 ps, runs/eco_06; on their neighbour's leaf it read
-240.7 ps on 14 clock pins, runs/eco_02), and the base's port register skew (0.325 ns, runs/eco_06), which leaf
-buffers hung on the branch net at five places had pushed to 0.649 ns (runs/eco_04). On the runs/route_12 base it
-read -3.170 ns, 17,543 and 414 (runs/eco_05), and on the first floorplan -4.398 ns, 10,984 and 434 (runs/eco_01).
+the base's six classes open: setup -0.866 ns at ss_100C_1v60 at 32 endpoints, hold -0.022 ns at tt_025C_1v80,
+17,741 routing and 7,446 DRC violations, 390 shorts, 63 nets over an antenna rule, and 6,120 slew and 61
+capacitance pins (runs/eco_07). Its clocks check passes: the clock slew of every leaf, those with a new sink
+included (135.34 ps at tt_025C_1v80 at worst against 150 ps), and the port register skew (0.327 ns at
+ss_100C_1v60). Its frozen check passes with only the seven new flip-flops excepted (runs/eco_07).

@@ -512,3 +512,26 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 634 after repair
      - -
      - clk 3.110 to 3.618 ns, skew 0.507 ns on the global route; every leg's edge under 0.6 ns
+   * - eco_07
+     - 1d03d95's ECO script (the new flip-flops on existing clock leaves) on release_1.2's base, 4 threads;
+       sign-off at 5 threads with ``--record``; the earlier script (own_buffers.patch) on the same base, 3 threads
+     - ECO, GDS, the sign-off command (SIGNOFF OPEN); the frozen check alone on the earlier script's layout (fails
+       on its five clock buffers)
+     - -0.866 (32 endpoints)
+     - -9.13
+     - -0.022 at tt_025C_1v80, -0.028 at ff_n40C_1v95 (``prdata[18]``)
+     - -
+     - 17,741 routing and 7,446 GDS violations, 390 shorts; clocks check passes (clock slew 135.34 ps)
+     - 193 cells added, none moved; 63 antenna nets; frozen passes with only the seven flip-flops excepted
+   * - release_1.2
+     - 1d03d95, ``make signoff`` from a clean checkout into an empty build folder, in three invocations, 8, 4 and
+       7 threads
+     - both revisions to GDS, hand-off views, the sign-off command (SIGNOFF OPEN for ``are`` and ``are_eco``, the
+       record check passing) and the own checks; figures equal to route_16's and eco_07's
+     - -0.858 (31 endpoints); ECO -0.866 (32)
+     - -8.85; ECO -9.13
+     - -0.019 at tt_025C_1v80, -0.027 at ff_n40C_1v95 (``prdata[18]``); ECO -0.022, -0.028
+     - 384 after the global route stage's repair
+     - 16,355 routing and 6,442 GDS violations, 410 shorts; ECO 17,741, 7,446 and 390
+     - 56,074 placed cells with 2,137 diodes; ECO 193 cells added, none moved; own check 3.574 ns and 0.632 ns at
+       ss with the hand-off SPEF (ECO 3.583 and 0.639 ns)

@@ -7,51 +7,53 @@ spectrum, interpolates the drift between the looks and corrects the rate, for up
 flat block, `are`, on sky130hd at 80 MHz, with eight SRAM macros and registers on APB. The revision with the
 bright-target rule is `are_eco`.
 
-![layout](runs/release_1.1/layout.png)
+![layout](runs/release_1.2/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit that adds runs/release_1.1. Its release run, `make signoff` from a clean checkout of
-6e7afb4 into an empty build folder, built both revisions to GDS and their hand-off views and ran the sign-off
-command and the project's own checks in 3 h 27 min at 8 threads (the sign-off command at 14). 6e7afb4 takes the
-clock tree of runs/tree_01 into the flow: clock wires estimated as met3 while the tree is balanced, a `clkbuf_16`
-beside each clock gate copy and 16 pins a level under the gates. The release commit changes only documents, run
-records, `runs/signoff.csv` and `signoff/pending` after 6e7afb4. Neither revision is signed off: the command ends
-SIGNOFF OPEN for `are` and for `are_eco`, with routing, antennas, DRC, LVS, setup and hold, and slew and capacitance
-open, and the own clock-tree check misses at ss_100C_1v60 on both. Every open item stands in `signoff/pending` with
-its figure and cause, and `make signoff` exits 0. Against release 1.0 (9e2a4fb, runs/release_1.0, built from 4b33bf0
-with the earlier tree) setup improves from -3.158 to -0.858 ns and the clocks' skew from 0.934 to 0.626 ns, while
-routing, DRC and antennas are 2 to 8% higher and hold misses by up to 27 ps instead of 14. The RTL is frozen at
-3f45547.
+Release 1.2 is the commit that adds runs/release_1.2. Its release run, `make signoff` from a clean checkout of
+1d03d95 into an empty build folder, built both revisions to GDS and their hand-off views and ran the sign-off
+command and the project's own checks (runs/release_1.2 gives its steps and times). 1d03d95 changes the ECO
+revision only: its seven new flip-flops join existing clock leaves as new sinks, where the earlier script hung the
+exponent flip-flops on five clock buffers of their own, and the frozen check's exception names only the seven
+flip-flops (runs/eco_07). The base layout is that of release 1.1, every figure of the command equal. Neither
+revision is signed off: the command ends SIGNOFF OPEN for `are` and for `are_eco`, with routing, antennas, DRC, LVS,
+setup and hold, and slew and capacitance open, and the own clock-tree check misses at ss_100C_1v60 on both. Every
+open item stands in `signoff/pending` with its figure and cause, and `make signoff` exits 0. Against release 1.1
+(runs/release_1.1, 6e7afb4) the ECO revision's clock tree is now the base's, its frozen check passes with the
+narrower exception, and its DRC count falls from 8,197 to 7,446, its antennas from 67 to 63 and its setup miss
+from -0.872 to -0.866 ns, while its routing count rises from 17,652 to 17,741. The RTL is frozen at 3f45547.
 
 ## Targets and results
 
 Each figure names the run and the commit that made it. The block is not signed off. The figures come from the
-release run (runs/release_1.1), `make signoff` from a clean checkout of 6e7afb4, and equal item by item those of
-the base's final layout of runs/route_16 (the same tree through the same flow, in a scratch checkout) and of the
-ECO script on that base (runs/eco_06). The picture shows met1 to met5 of the release run's base GDS.
+release run (runs/release_1.2), `make signoff` from a clean checkout of 1d03d95, and equal item by item those of
+the base's final layout of runs/route_16 (the same tree through the same flow, in a scratch checkout), of release
+1.1 (runs/release_1.1) and of the ECO script's recording run on the release run's layout (runs/eco_07). The picture
+shows met1 to met5 of the release run's base GDS.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | at most 800 cycles a line | 756 | bench `workload` in the release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 56,074 placed with 2,137 diodes | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants; with the draw's seed 2, 27 of 30 and 16 of 20 (bars 26 and 14) | release run on 6e7afb4 (runs/release_1.1, as runs/route_16); seed 2 by the commands of doc/verification.rst at 0219e73 |
-| Gate-level bench, equivalence | pass | pass on the final netlist | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -0.858 ns, 31 endpoints, TNS -8.85 ns, with parasitics extracted from the unfinished route (miss); -0.28 ns at global route after the stage's repair; -3.158 ns with the earlier tree | release run on 6e7afb4 (runs/release_1.1, as runs/route_16); earlier tree: runs/release_1.0 on 4b33bf0 |
-| Hold at every corner | >= 0 | -0.019 ns at tt_025C_1v80 and -0.004 ns at ss_100C_1v60 on bank 3's read address, -0.027 ns at ff_n40C_1v95 on the output `prdata[18]` (miss) | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.574 ns at `u_peak/eval_continue_reg` and 0.632 ns of skew at ss with the hand-off SPEF of the final layout (miss); 1.967 and 0.350 ns at tt, 1.266 and 0.217 ns at ff; 3.594 and 0.657 ns at ss on the command's SPEF; with the pads set again on the global route, 3.595 and 0.850 ns at ss on the flow's extraction | `make signoff-own` in the release run on 6e7afb4 (runs/release_1.1); command's SPEF: runs/route_16; pads: runs/tree_02 on 6e7afb4 |
-| Port register skew | 0.5 ns | 0.325 ns at ss (pass; the clocks check passes) | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,271 um2) | floorplan check in the release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| Routing on met1 to met5 | no overflow, clean | 384 global-route overflow after the global route stage's repair; 31,508 router markers after round 4, 41,974 after the antenna repair's round 1; 16,355 violations by the command (miss) | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| Antennas | none | 56 nets after 2,137 diodes, 783 before (miss) | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| Slew, capacitance, port buffers | the kit's and the SDC's limits; a buffer at each switching port | 5,535 pins over the slew limit and 54 over capacitance at ss (miss); every port buffered (29 without in runs/route_09) | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| Static IR drop per rail | 3% | 0.75% VDD, 0.76% VSS (estimate: SRAMs at 5 mW each), 117.2 mW | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| DRC, LVS | clean | 6,442 DRC violations, 410 shorts; no wire touches the SRAM masters (miss) | release run on 6e7afb4 (runs/release_1.1, as runs/route_16) |
-| ECO `are_eco`: cells added or moved | at most 250 | 198 added, none moved | release run on 6e7afb4 (runs/release_1.1, as runs/eco_06) |
-| ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen, equiv, rtl) | release run on 6e7afb4 (runs/release_1.1, as runs/eco_06) |
-| ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants | release run on 6e7afb4 (runs/release_1.1, as runs/eco_06) |
-| ECO `are_eco`: setup, hold | as the base | -0.872 ns (34 endpoints) on the base's path, hold -0.020 ns at tt_025C_1v80 on the base's bank 3 read address and -0.028 ns at ff_n40C_1v95 on `prdata[18]` (miss) | release run on 6e7afb4 (runs/release_1.1, as runs/eco_06) |
-| ECO `are_eco`: routing, DRC, LVS, antennas, clocks | clean | 17,652 routing violations, 8,197 DRC violations, 383 shorts and 2 wires at an SRAM edge, 67 antenna nets (miss); the clocks check passes: clock slew 142.58 ps, port register skew 0.325 ns | release run on 6e7afb4 (runs/release_1.1, as runs/eco_06) |
+| Throughput | at most 800 cycles a line | 756 | bench `workload` in the release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| Size | about 40,000 placed cells, 80,000 at most | 49,392 synthesized, 56,074 placed with 2,137 diodes | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| RTL bench, coverage, mutants | every run passes, 90% lines and branches, the command's mutant bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants; with the draw's seed 2, 27 of 30 and 16 of 20 (bars 26 and 14) | release run on 1d03d95 (runs/release_1.2, as runs/route_16); seed 2 by the commands of doc/verification.rst at 0219e73 |
+| Gate-level bench, equivalence | pass | pass on the final netlist | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| Setup at ss_100C_1v60, 12.5 ns, `func` | WNS >= 0 | -0.858 ns, 31 endpoints, TNS -8.85 ns, with parasitics extracted from the unfinished route (miss); -0.28 ns at global route after the stage's repair; -3.158 ns with the earlier tree | release run on 1d03d95 (runs/release_1.2, as runs/route_16); earlier tree: runs/release_1.0 on 4b33bf0 |
+| Hold at every corner | >= 0 | -0.019 ns at tt_025C_1v80 and -0.004 ns at ss_100C_1v60 on bank 3's read address, -0.027 ns at ff_n40C_1v95 on the output `prdata[18]` (miss) | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.574 ns at `u_peak/eval_continue_reg` and 0.632 ns of skew at ss with the hand-off SPEF of the final layout (miss); 1.967 and 0.350 ns at tt, 1.266 and 0.217 ns at ff; 3.594 and 0.657 ns at ss on the command's SPEF; with the pads set again on the global route, 3.595 and 0.850 ns at ss on the flow's extraction | `make signoff-own` in the release run on 1d03d95 (runs/release_1.2); command's SPEF: runs/route_16; pads: runs/tree_02 on 6e7afb4 |
+| Port register skew | 0.5 ns | 0.325 ns at ss (pass; the clocks check passes) | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,271 um2) | floorplan check in the release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| Routing on met1 to met5 | no overflow, clean | 384 global-route overflow after the global route stage's repair; 31,508 router markers after round 4, 41,974 after the antenna repair's round 1; 16,355 violations by the command (miss) | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| Antennas | none | 56 nets after 2,137 diodes, 783 before (miss) | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| Slew, capacitance, port buffers | the kit's and the SDC's limits; a buffer at each switching port | 5,535 pins over the slew limit and 54 over capacitance at ss (miss); every port buffered (29 without in runs/route_09) | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| Static IR drop per rail | 3% | 0.75% VDD, 0.76% VSS (estimate: SRAMs at 5 mW each), 117.2 mW | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| DRC, LVS | clean | 6,442 DRC violations, 410 shorts; no wire touches the SRAM masters (miss) | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| ECO `are_eco`: cells added or moved | at most 250 | 193 added, none moved | release run on 1d03d95 (runs/release_1.2, as runs/eco_07) |
+| ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen with only the seven new flip-flops excepted, as new sinks of existing clock leaves; equiv, rtl); with the earlier script's five clock buffers the same frozen check fails | release run on 1d03d95 (runs/release_1.2, as runs/eco_07); earlier script: runs/eco_07 on bb8744b's script |
+| ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants | release run on 1d03d95 (runs/release_1.2, as runs/eco_07) |
+| ECO `are_eco`: setup, hold | as the base | -0.866 ns (32 endpoints) on the base's path, hold -0.022 ns at tt_025C_1v80 on the base's bank 3 read address and -0.028 ns at ff_n40C_1v95 on `prdata[18]` (miss) | release run on 1d03d95 (runs/release_1.2, as runs/eco_07) |
+| ECO `are_eco`: insertion delay and skew | 3.5 ns, 0.6 ns | 3.583 ns and 0.639 ns at ss at the base's latest sink, with the hand-off SPEF (miss); 1.971 and 0.354 ns at tt, 1.268 and 0.219 ns at ff | `make signoff-own-eco` in the release run on 1d03d95 (runs/release_1.2) |
+| ECO `are_eco`: routing, DRC, LVS, antennas, clocks | clean | 17,741 routing violations, 7,446 DRC violations, 390 shorts, 63 antenna nets (miss); the clocks check passes: clock slew 135.34 ps on every leaf, those with a new sink included, port register skew 0.327 ns | release run on 1d03d95 (runs/release_1.2, as runs/eco_07) |
 
 What is not met stands in `signoff/pending` with its figure and cause. The first floorplan put the working banks'
 write faces on the edge channels and kept the channels free, so its logic areas reached 77% after repair, its
@@ -98,11 +100,10 @@ release 1.1, the port buffers pass and so does the clocks check (port register s
 ns), and antennas, slew and capacitance fall (52, 5,501 and 55 against 63, 5,688 and 74), while the route left about
 a fifth more router markers after its rounds (33,224 against 27,694), the command counts 15,933 routing and 6,314
 DRC violations (15,259 and 5,506), and the worst setup path is 0.47 ns worse (-3.158 ns) at fewer endpoints (52
-against 188). The ECO script gives the exponent flip-flops leaf buffers of their own, which cleared the change's
-clock slew miss (runs/eco_03 on route_09's base, runs/eco_04 on route_12's); on route_12's base their five buffers
-on the CTRL leaf's branch net moved one of the base's port registers 0.2 ns later, over the port register skew limit
-(runs/eco_04), and with the five hung from one buffer of their own on that branch the ECO revision's clocks check
-passes (runs/eco_05).
+against 188). The ECO script then gave the exponent flip-flops clock buffers of their own, which cleared the
+change's clock slew miss on the CTRL register's crowded leaf but grew the tree (runs/eco_02 to runs/eco_06). Since
+1d03d95 each new flip-flop takes free sites within the span of an existing leaf that has room and slew to spare,
+and the tree gains no buffer (runs/eco_07).
 
 Of the router's markers on runs/route_12, three quarters were met1 and met2 shorts in the logic rows, while met4
 and met5 carried little wire. A global route that keeps 60% of met1's tracks and 45% of met2's for pin access
@@ -132,14 +133,22 @@ ns (0.603 ns) for the flow's tree, and the global route stage ends at -0.28 ns o
 setup at -0.858 ns (31 endpoints) against -3.158 ns, the clocks' skew at 0.626 ns against 0.934 ns, and the own
 check at 3.594 ns and 0.657 ns at ss_100C_1v60 against 3.786 and 0.981 ns on the same extraction, still over both
 limits; its routing, DRC and antenna counts are 2 to 8% higher (16,355, 6,442 and 56), LVS finds 45 fewer shorts,
-and hold misses by up to 27 ps. The flow builds this tree since 6e7afb4, the ECO revision on it is runs/eco_06 (198
-cells, none moved, setup -0.872 ns), and release 1.1 rebuilt both from a clean checkout (runs/release_1.1). The
+and hold misses by up to 27 ps. The flow builds this tree since 6e7afb4, the ECO revision on it is runs/eco_07 (193
+cells, none moved, setup -0.866 ns), and releases 1.1 and 1.2 rebuilt both from a clean checkout (runs/release_1.1,
+runs/release_1.2). The
 latest sink now sits behind a balance pad on the `channel1` leg, whose routed load (0.688 pF, 1.033 ns of slew)
 makes the pad take 0.820 ns (runs/route_16). Setting the pads again on the global route stage's repaired route
 lowered the skew there from 0.559 to 0.416 ns, but on the final layout the own check read 3.595 ns and 0.850 ns of
 skew at ss_100C_1v60 against 3.574 and 0.632 ns on the same extraction, with setup 0.78 ns worse (runs/tree_02), so
 the flow keeps its tree; the legs' load limits it. A second driver for each leg's far half, beside the first or at
 the leg's middle, sharpened the legs' edges but did not lower the insertion on the global route (runs/tree_02).
+
+Scripts and patches of trials and of earlier ECO forms that the layout of record does not use stay in `runs/`,
+outside the build and CI, each to be run at the commit named here: `runs/tree_01/trial.patch` and
+`runs/tree_01/legs.tcl` at 300410c (the patch no longer applies to the flow since 6e7afb4, which took in its
+switches' settings); `runs/tree_02/gbal.tcl` and `runs/tree_02/leg_feed.patch` at 6e7afb4, and on the flow of every
+later commit so far, since the base's flow has not changed since; `runs/eco_07/own_buffers.patch`, the ECO script's
+earlier form with the exponent flip-flops' own clock buffers, at 1d03d95.
 
 The hand-off views (`make views`, `make eco-views`) now also hold the final database, the timing of each mode and
 corner, the IR drop of each rail and the global route's usage by layer, with maps. The integration notes
