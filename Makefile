@@ -66,18 +66,20 @@ ci: model-check unit signoff-function ci-flow signoff-function-eco early-eco
 # Sign-off
 # The own checks judge the final database and its extracted parasitics here, in place of the placed
 # database that serves them while the flow ends before routing.
-ARE_OWN_CHECKS := check-floorplan check-scan check-four-state check-clock-tree
-ARE_OWN_FAULTS := check-floorplan-fault check-scan-fault check-four-state-fault check-clock-tree-fault
+ARE_OWN_CHECKS := check-floorplan check-scan check-four-state check-clock-tree check-gds-antenna check-gds-macros
+ARE_OWN_FAULTS := check-floorplan-fault check-scan-fault check-four-state-fault check-clock-tree-fault \
+    check-gds-antenna-fault check-gds-macros-fault
 ARE_FINAL_CHECKS := CHECK_FINAL_DB=$(ARE_BUILD_DIR)/final.odb SCAN_CHAINS=$(ARE_BUILD_DIR)/scan_chains.txt \
     FOUR_STATE_NETLISTS="$(ARE_BUILD_DIR)/synth.v $(ARE_BUILD_DIR)/final.odb" \
     CLOCK_DB=$(ARE_BUILD_DIR)/final.odb CLOCK_SPEF='$(ARE_HANDOFF)/are_{corner}.spef' \
     CLOCK_NO_TREE_DB=$(ARE_BUILD_DIR)/scan_stitch.odb
 
 # ECO revision: the checks of what the change touches, with its own pending keys
-ARE_ECO_OWN_CHECKS := check-scan check-four-state check-clock-tree
+ARE_ECO_OWN_CHECKS := check-scan check-four-state check-clock-tree check-gds-antenna check-gds-macros
 ARE_ECO_FINAL_CHECKS := CHECKS_BUILD=build/checks_eco CHECK_FINAL_DB=$(ARE_ECO_DIR)/final.odb \
     SCAN_CHAINS=$(ARE_ECO_DIR)/scan_chains.txt FOUR_STATE_NETLISTS="$(ARE_ECO_DIR)/synth.v $(ARE_ECO_DIR)/final.odb" \
-    CLOCK_DB=$(ARE_ECO_DIR)/final.odb CLOCK_SPEF='$(ARE_ECO_HANDOFF)/are_{corner}.spef'
+    CLOCK_DB=$(ARE_ECO_DIR)/final.odb CLOCK_SPEF='$(ARE_ECO_HANDOFF)/are_{corner}.spef' \
+    GDS_CHECK=$(ARE_ECO_DIR)/final.gds GDS_DEF=$(ARE_ECO_DIR)/final.def
 
 # A miss of an own check whose key (the target's name, after the level's prefix) stands in signoff/pending
 # is open, and the run goes on as it does for the command's listed items. An unlisted miss fails, and so

@@ -89,8 +89,46 @@ check-clock-tree-fault: $(CLOCK_DB) $(CLOCK_NO_TREE_DB) $(CLOCK_FAULT_CASE) $(CL
 	@$(call checks_fault,$(CLOCK_FAULT_RUN) CLOCK_DB=$(CLOCK_NO_TREE_DB) \
 	    $(OPENROAD) scripts/clock_tree.tcl,$(CHECKS_BUILD)/clock_fault/no_tree.log,no_tree,clock_tree)
 
-checks: check-scan check-four-state check-clock-tree
-checks-fault: check-scan-fault check-four-state-fault check-clock-tree-fault
+# The GDS against the kit's rules where sign-off reads cells and SRAMs as their LEF views: partial antenna
+# ratios with the metal and gates inside them, and the back-end rules at the SRAMs
+PYTHON_EXE ?= python3
+GDS_CHECK ?= $(ARE_BUILD_DIR)/final.gds
+GDS_DEF ?= $(ARE_BUILD_DIR)/final.def
+GDS_TOP ?= are
+GDS_TLEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+GDS_LEFS ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard build/views/*.lef)
+GDS_THREADS ?= $(THREADS)
+.PHONY: check-gds-antenna check-gds-antenna-fault check-gds-macros check-gds-macros-fault
+check-gds-antenna: $(GDS_CHECK) $(GDS_DEF)
+	@mkdir -p $(CHECKS_BUILD)/gds_antenna
+	@$(call checks_run,$(PYTHON_EXE) scripts/check_gds_antenna.py --gds $(GDS_CHECK) --top $(GDS_TOP) --tlef $(GDS_TLEF) \
+	    --def $(GDS_DEF) --lef $(GDS_LEFS) --threads $(GDS_THREADS),$(CHECKS_BUILD)/gds_antenna/check.log)
+
+# make check-gds-antenna-fault: a bare gate on a long met1 wire, and one whose diode joins it only through met2
+GDS_ANTENNA_CASE := tests/cases/gds_antenna_case.py
+check-gds-antenna-fault: $(GDS_ANTENNA_CASE)
+	@mkdir -p $(CHECKS_BUILD)/gds_antenna_fault
+	@$(PYTHON_EXE) $(GDS_ANTENNA_CASE) $(abspath $(CHECKS_BUILD))/gds_antenna_fault/case.gds > /dev/null
+	@$(call checks_fault,$(PYTHON_EXE) scripts/check_gds_antenna.py --gds $(CHECKS_BUILD)/gds_antenna_fault/case.gds \
+	    --top case --tlef $(GDS_TLEF),$(CHECKS_BUILD)/gds_antenna_fault/check.log,gds_antenna_case, \
+	    $$(sed -n 's/^# expect: //p' $(GDS_ANTENNA_CASE)))
+
+check-gds-macros: $(GDS_CHECK)
+	@mkdir -p $(CHECKS_BUILD)/gds_macros
+	@$(call checks_run,$(PYTHON_EXE) scripts/check_gds_macros.py --gds $(GDS_CHECK) --top $(GDS_TOP) \
+	    --work $(abspath $(CHECKS_BUILD))/gds_macros --threads $(GDS_THREADS) --check-kit,$(CHECKS_BUILD)/gds_macros/check.log)
+
+# make check-gds-macros-fault: a via3 of the block's 0.05 um from a via3 inside the 1 KB SRAM
+GDS_MACRO_CASE := tests/cases/gds_macro_via3.py
+check-gds-macros-fault: $(GDS_MACRO_CASE)
+	@mkdir -p $(CHECKS_BUILD)/gds_macros_fault
+	@$(PYTHON_EXE) $(GDS_MACRO_CASE) $(abspath $(CHECKS_BUILD))/gds_macros_fault/case.gds > /dev/null
+	@$(call checks_fault,$(PYTHON_EXE) scripts/check_gds_macros.py --gds $(CHECKS_BUILD)/gds_macros_fault/case.gds \
+	    --top case --work $(abspath $(CHECKS_BUILD))/gds_macros_fault/work --threads $(GDS_THREADS), \
+	    $(CHECKS_BUILD)/gds_macros_fault/check.log,gds_macro_via3,$$(sed -n 's/^# expect: //p' $(GDS_MACRO_CASE)))
+
+checks: check-scan check-four-state check-clock-tree check-gds-antenna check-gds-macros
+checks-fault: check-scan-fault check-four-state-fault check-clock-tree-fault check-gds-antenna-fault check-gds-macros-fault
 
 # Track budget of the macro faces and channels, on the grid's database unless BUDGET_DB names another
 # (a placement, or the global route with its guides)
