@@ -38,7 +38,9 @@ $(1): $(2) are-back-force
 endef
 
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/cts.inputs,flow/are/cts.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/scan_stitch.odb))
-$(eval $(call back_stamp,$(ARE_BUILD_DIR)/grt.inputs,flow/are/grt.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/cts.odb))
+$(eval $(call back_stamp,$(ARE_VIEWS)/sram_cuts.inputs,scripts/sram_cuts.py))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/grt.inputs,flow/are/grt.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/cts.odb \
+    $(ARE_VIEWS)/sram_cuts.txt))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/route.inputs,flow/are/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/grt.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/repair.inputs,flow/are/repair.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/route.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/fix_extract.inputs,flow/are/fix_extract.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/repair.odb))
@@ -61,6 +63,12 @@ $(ARE_BUILD_DIR)/cts.odb: $(ARE_BUILD_DIR)/cts.inputs
 	@mkdir -p $(ARE_LOGS)
 	$(OPENROAD) flow/are/cts.tcl > $(ARE_LOGS)/cts.log 2>&1 || (tail -20 $(ARE_LOGS)/cts.log; exit 1)
 	@grep -h "^cts:\|^worst slack\|^tns" $(ARE_LOGS)/cts.log | tail -16
+
+# The SRAMs' via3 cuts, kept out of the router's via3 (scripts/sram_cuts.py)
+$(ARE_VIEWS)/sram_cuts.txt: $(ARE_VIEWS)/sram_cuts.inputs
+	@mkdir -p $(ARE_LOGS)
+	klayout -zz -rd out=$@ -r scripts/sram_cuts.py > $(ARE_LOGS)/sram_cuts.log 2>&1 || (tail -20 $(ARE_LOGS)/sram_cuts.log; exit 1)
+	@grep -h "^sram_cuts:" $(ARE_LOGS)/sram_cuts.log
 
 $(ARE_BUILD_DIR)/grt.odb: $(ARE_BUILD_DIR)/grt.inputs
 	@mkdir -p $(ARE_LOGS)
