@@ -117,18 +117,6 @@ foreach net [[ord::get_db_block] getNets] {
 puts "grt: $clock_ndr_nets trunk and tap nets with twice the spacing"
 flow_sram_masters_as BLOCK
 
-# Antennas on the global route
-# The repair reads the global route's wires, and lifts a wire that breaks the rule to a higher layer near the gate
-# (a jumper) or puts a diode beside the gate, aiming at 70% of each limit. The SRAMs' LEF copies give each input
-# pin a gate area (scripts/sram_views.tcl), so nets into them are judged too. The detailed-route stage's diode
-# repair (flow/are/repair.tcl) follows for what the detailed router's wires still break.
-puts "grt: [check_antennas] antenna violations on the global route"
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-puts "grt: [check_antennas -report_file $build_dir/grt_antennas.rpt] antenna violations after the repair"
-estimate_parasitics -global_routing
-flow_report_slack grt "global route after the antenna repair"
-
 flow_sram_cut_obstructions $views_dir/sram_cuts.txt
 flow_save grt
 
