@@ -414,7 +414,7 @@ corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes ``func`` 
 Status
 ======
 
-The sign-off command ended ``SIGNOFF OPEN`` on the base's final layout (runs/route_16). Of its checks, 22 pass,
+The sign-off command ended ``SIGNOFF OPEN`` on the base's final layout (runs/route_17). Of its checks, 22 pass,
 among them the bench, coverage and mutants, the gate-level bench, equivalence, crossings, constraints, placement,
 the macros, the grid, the power, the static IR drop and the clocks, whose port register skew of ``clk`` is
 0.325 ns at ss_100C_1v60 against 0.5 ns. Routing, antennas, DRC, LVS, slack and the electrical checks are open,
@@ -424,11 +424,12 @@ and each stands with its figure in ``signoff/pending``.
    :header-rows: 1
 
    * - Open check
-     - Figure on the base (runs/route_16)
+     - Figure on the base (runs/route_17)
    * - routing
-     - 16,355 violations by the command's count (4,648 met1 and 2,740 met2 spacing among them). The detailed
-       route stops after the route stage's rounds 0 to 4 (31,508 router markers) and the antenna repair's rounds 0
-       and 1 (41,974), mostly met1 and met2 shorts in the dense logic rows.
+     - 16,359 violations by the command's count (4,648 met1 and 2,740 met2 spacing among them), net1096's via3
+       on the via3 keep-outs in bank 0's supply ring among them. The detailed route stops after the route stage's
+       rounds 0 to 4 (31,512 router markers) and the antenna repair's rounds 0 and 1 (41,978), mostly met1 and met2
+       shorts in the dense logic rows.
    * - antenna
      - 56 nets over an antenna rule after 2,137 diodes, 783 before
    * - slack
@@ -447,16 +448,28 @@ and each stands with its figure in ``signoff/pending``.
      - 410 shorts of the unfinished route. No wire touches the SRAM masters' edges.
 
 The open figures follow from the unfinished route, whose markers lie in the dense logic rows, and the post-route
-repair of slew, setup and hold is left out while the route is unfinished (runs/route_16). The project's own
+repair of slew, setup and hold is left out while the route is unfinished (runs/route_17). The project's own
 clock-tree check misses its limits at ss_100C_1v60 on this layout (see Clocks). Its floorplan, scan and
 four-state checks pass on it, and each of the four checks fails on its planted fault (runs/release_1.1). The
 hand-off timing, with the flow's own extraction, reads -0.840 ns of setup over 29 endpoints at ss_100C_1v60 and
 -0.006 ns of hold at tt_025C_1v80 on two endpoints of working bank 3's read address (hand-off views of
 runs/release_1.1). The command's figures above are the ones that sign-off judges.
 
-The ECO revision's sign-off run on the runs/route_16 base ends ``SIGNOFF OPEN`` with 23 checks passing and leaves
+The command reads the cells and SRAMs by their LEF views, so two own checks read the merged GDS. ``make
+check-gds-antenna`` joins, layer by layer, each piece of metal with the gates, drivers and diodes that it reaches
+below the next metal, and holds its side area over its gate area to the technology LEF's limit at that piece's
+diffusion: 40 pieces are over it on the base (6 on met1, 3 on met2, 26 on met3, 1 on met4, 4 on met5), 12 of them
+on pins that the command's antenna report does not name (runs/route_17). ``make check-gds-macros`` runs the kit's
+back-end rules on the SRAMs' areas cut out of the GDS, pin shapes counted as metal: 12 markers lie inside the SRAM
+outlines, among them via3.2 twice where net1096's via3 stands 0.13 um from two of bank 0's own via3 cuts, and
+m1.2, m1.7 and m2.2 at the input buffer's east edge (runs/route_17). An integrator who checks the merged GDS with
+the kit's deck will find them; both stand open in ``signoff/pending``.
+
+The ECO revision's sign-off run on the runs/route_17 base ends ``SIGNOFF OPEN`` with 23 checks passing and leaves
 the base's six classes open: setup -0.866 ns at ss_100C_1v60 at 32 endpoints, hold -0.022 ns at tt_025C_1v80,
-17,741 routing and 7,446 DRC violations, 390 shorts, 63 nets over an antenna rule, and 6,120 slew and 61
-capacitance pins (runs/eco_07). Its clocks check passes: the clock slew of every leaf, those with a new sink
+17,745 routing and 7,446 DRC violations, 390 shorts, 63 nets over an antenna rule, and 6,120 slew and 61
+capacitance pins (runs/eco_08). Its clocks check passes: the clock slew of every leaf, those with a new sink
 included (135.34 ps at tt_025C_1v80 at worst against 150 ps), and the port register skew (0.327 ns at
-ss_100C_1v60). Its frozen check passes with only the seven new flip-flops excepted (runs/eco_07).
+ss_100C_1v60). Its frozen check passes with only the seven new flip-flops excepted (runs/eco_08). The GDS checks
+find 40 pieces over the antenna limit and 22 markers inside the SRAM outlines, the base's 12 and 10 in bank 3's
+after the change's nets were routed again (runs/eco_08).

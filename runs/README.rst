@@ -535,3 +535,36 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 16,355 routing and 6,442 GDS violations, 410 shorts; ECO 17,741, 7,446 and 390
      - 56,074 placed cells with 2,137 diodes; ECO 193 cells added, none moved; own check 3.574 ns and 0.632 ns at
        ss with the hand-off SPEF (ECO 3.583 and 0.639 ns)
+   * - route_17
+     - a844663 (the flow of release 1.2 with via3 keep-outs over the SRAMs' own via3 cuts), scratch checkout, 8 and
+       7 threads
+     - GDS, hand-off views, the sign-off command with ``--record`` (SIGNOFF OPEN), own checks with the new GDS
+       checks
+     - -0.858 (31 endpoints)
+     - -8.85
+     - -0.019 at tt_025C_1v80, -0.027 at ff_n40C_1v95 (``prdata[18]``)
+     - 384 after the global route stage's repair
+     - 16,359 routing and 6,442 GDS violations, 410 shorts; GDS checks: 40 antenna pieces, 12 markers inside the
+       SRAMs (via3.2 twice at net1096's via3, still there)
+     - 56,074 placed cells with 2,137 diodes
+   * - route_18
+     - a844663 with ``runs/route_18/grt_antennas.patch``, 8 threads
+     - global route stage's antenna repair with jumpers, two tries stopped (the clock spacing rule dropped net by
+       net; then the incremental route ran 39 minutes without output)
+     - -
+     - -
+     - -
+     - 384 before the repair
+     - 872 nets over the antenna rule on the global route; 945 jumpers and 2,285 diodes in the first round
+     - -
+   * - eco_08
+     - a844663, on route_17's layout, 4 threads
+     - the ECO revision to GDS, hand-off views, the sign-off command with ``--record`` (SIGNOFF OPEN, 23 pass),
+       own checks with the new GDS checks
+     - -0.866 (32 endpoints)
+     - -9.13
+     - -0.022 at tt_025C_1v80, -0.028 at ff_n40C_1v95
+     - -
+     - 17,745 routing and 7,446 GDS violations, 390 shorts; GDS checks: 40 antenna pieces, 22 markers inside the
+       SRAMs
+     - 193 cells added, none moved; 63 antenna nets; frozen passes

@@ -7,7 +7,7 @@ spectrum, interpolates the drift between the looks and corrects the rate, for up
 flat block, `are`, on sky130hd at 80 MHz, with eight SRAM macros and registers on APB. The revision with the
 bright-target rule is `are_eco`.
 
-![layout](runs/release_1.2/layout.png)
+![layout](runs/route_17/layout.png)
 
 ## Release 1.2
 
@@ -24,13 +24,30 @@ open item stands in `signoff/pending` with its figure and cause, and `make signo
 narrower exception, and its DRC count falls from 8,197 to 7,446, its antennas from 67 to 63 and its setup miss
 from -0.872 to -0.866 ns, while its routing count rises from 17,652 to 17,741. The RTL is frozen at 3f45547.
 
+## Since release 1.2
+
+Two faults of release 1.2's GDS lay where the sign-off command reads the cells and SRAMs by their LEF views, and
+neither the command nor the router showed them: a via3 0.13 um from two via3 cuts inside bank 0's SRAM (via3.2,
+net1096 dropping from met5 onto the SRAM's supply ring), and met1 to met5 pieces over the antenna limit once a
+driver or diode counts only from the metal that joins it. Two own checks of the merged GDS now measure both
+(`make check-gds-antenna`, `make check-gds-macros`, below), and the global route stage places a via3 keep-out over
+each of the SRAMs' own via3 cuts (`scripts/sram_cuts.py`), which every later route of both revisions keeps. On the
+layout that the flow now builds (runs/route_17, flow of a844663) the router still leaves net1096's via3 on the
+keep-outs among the unfinished route's markers, where the command's routing check now counts it; the own checks
+find 40 pieces over the antenna limit and 12 markers of the kit's rules inside the SRAMs, and both stand open in
+`signoff/pending`. Antenna repair with jumpers on the global route, the one further attempt, did not end
+(runs/route_18). Every figure of the command on the base equals release 1.2's but the routing count (16,359
+against 16,355).
+
 ## Targets and results
 
-Each figure names the run and the commit that made it. The block is not signed off. The figures come from the
-release run (runs/release_1.2), `make signoff` from a clean checkout of 1d03d95, and equal item by item those of
-the base's final layout of runs/route_16 (the same tree through the same flow, in a scratch checkout), of release
-1.1 (runs/release_1.1) and of the ECO script's recording run on the release run's layout (runs/eco_07). The picture
-shows met1 to met5 of the release run's base GDS.
+Each figure names the run and the commit that made it. The block is not signed off. The layout of record is the one
+that the flow of a844663 builds: runs/route_17 for the base and runs/eco_08 for the ECO revision on it, each with a
+sign-off run of the command with `--record` and the own checks, in a scratch checkout from an empty build folder.
+No `make signoff` from a clean checkout has run on this flow. Where a row names release 1.2 (runs/release_1.2,
+`make signoff` from a clean checkout of 1d03d95), runs/route_17 and runs/eco_08 gave the same figure; where it
+names runs/route_17 or runs/eco_08 alone, the figure is new or changed. The picture shows met1 to met5 of
+runs/route_17's base GDS.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -43,17 +60,17 @@ shows met1 to met5 of the release run's base GDS.
 | Insertion delay and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.574 ns at `u_peak/eval_continue_reg` and 0.632 ns of skew at ss with the hand-off SPEF of the final layout (miss); 1.967 and 0.350 ns at tt, 1.266 and 0.217 ns at ff; 3.594 and 0.657 ns at ss on the command's SPEF; with the pads set again on the global route, 3.595 and 0.850 ns at ss on the flow's extraction | `make signoff-own` in the release run on 1d03d95 (runs/release_1.2); command's SPEF: runs/route_16; pads: runs/tree_02 on 6e7afb4 |
 | Port register skew | 0.5 ns | 0.325 ns at ss (pass; the clocks check passes) | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
 | Starting utilization, aspect, outline | 46%, about 1.4:1, die at most 2,645,000 um2 | 45.99%, core 1,900.7 x 1,360.0 um (1.40:1), die 1,909.92 x 1,370.88 um (2,618,271 um2) | floorplan check in the release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
-| Routing on met1 to met5 | no overflow, clean | 384 global-route overflow after the global route stage's repair; 31,508 router markers after round 4, 41,974 after the antenna repair's round 1; 16,355 violations by the command (miss) | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
-| Antennas | none | 56 nets after 2,137 diodes, 783 before (miss) | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| Routing on met1 to met5 | no overflow, clean | 384 global-route overflow after the global route stage's repair; 31,512 router markers after round 4, 41,978 after the antenna repair's round 1; 16,359 violations by the command, net1096's via3 on the SRAM via3 keep-outs among them (miss) | runs/route_17 on a844663 |
+| Antennas | none | 56 nets by the command after 2,137 diodes, 783 before; 40 pieces over the limit in the GDS by `make check-gds-antenna`, 12 of them on pins that the command does not name (miss) | runs/route_17 on a844663 |
 | Slew, capacitance, port buffers | the kit's and the SDC's limits; a buffer at each switching port | 5,535 pins over the slew limit and 54 over capacitance at ss (miss); every port buffered (29 without in runs/route_09) | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
 | Static IR drop per rail | 3% | 0.75% VDD, 0.76% VSS (estimate: SRAMs at 5 mW each), 117.2 mW | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
-| DRC, LVS | clean | 6,442 DRC violations, 410 shorts; no wire touches the SRAM masters (miss) | release run on 1d03d95 (runs/release_1.2, as runs/route_16) |
+| DRC, LVS | clean | 6,442 DRC violations, 410 shorts; no wire touches the SRAM masters (the command); 12 markers of the kit's back-end rules inside the SRAM outlines by `make check-gds-macros`, via3.2 twice at net1096's via3 in bank 0 among them (miss) | runs/route_17 on a844663 |
 | ECO `are_eco`: cells added or moved | at most 250 | 193 added, none moved | release run on 1d03d95 (runs/release_1.2, as runs/eco_07) |
 | ECO `are_eco`: frozen base, equivalence | macros, pins, grid, clock tree and base cells unchanged; equal to the patched RTL | pass (frozen with only the seven new flip-flops excepted, as new sinks of existing clock leaves; equiv, rtl); with the earlier script's five clock buffers the same frozen check fails | release run on 1d03d95 (runs/release_1.2, as runs/eco_07); earlier script: runs/eco_07 on bb8744b's script |
 | ECO `are_eco`: bench, coverage, mutants | twelve runs pass, the command's bars | pass: 99.1% lines, 98.9% branches, 29 of 30 and 20 of 20 mutants | release run on 1d03d95 (runs/release_1.2, as runs/eco_07) |
 | ECO `are_eco`: setup, hold | as the base | -0.866 ns (32 endpoints) on the base's path, hold -0.022 ns at tt_025C_1v80 on the base's bank 3 read address and -0.028 ns at ff_n40C_1v95 on `prdata[18]` (miss) | release run on 1d03d95 (runs/release_1.2, as runs/eco_07) |
 | ECO `are_eco`: insertion delay and skew | 3.5 ns, 0.6 ns | 3.583 ns and 0.639 ns at ss at the base's latest sink, with the hand-off SPEF (miss); 1.971 and 0.354 ns at tt, 1.268 and 0.219 ns at ff | `make signoff-own-eco` in the release run on 1d03d95 (runs/release_1.2) |
-| ECO `are_eco`: routing, DRC, LVS, antennas, clocks | clean | 17,741 routing violations, 7,446 DRC violations, 390 shorts, 63 antenna nets (miss); the clocks check passes: clock slew 135.34 ps on every leaf, those with a new sink included, port register skew 0.327 ns | release run on 1d03d95 (runs/release_1.2, as runs/eco_07) |
+| ECO `are_eco`: routing, DRC, LVS, antennas, clocks | clean | 17,745 routing violations (net1096's via3 on the keep-outs among them), 7,446 DRC violations, 390 shorts, 63 antenna nets; 40 pieces over the antenna limit and 22 markers of the kit's rules inside the SRAM outlines by the GDS checks (miss); the clocks check passes: clock slew 135.34 ps on every leaf, those with a new sink included, port register skew 0.327 ns | runs/eco_08 on a844663 |
 
 What is not met stands in `signoff/pending` with its figure and cause. The first floorplan put the working banks'
 write faces on the edge channels and kept the channels free, so its logic areas reached 77% after repair, its
@@ -177,8 +194,8 @@ or a failing test, recorded in `runs/` or in the review table (`doc/design_revie
 ## Tools
 
 The project needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Magic, Netgen, Python 3
-and the sky130A PDK in `$PDK_ROOT`. Sign-off is the machine's `signoff` command, which the project uses as it is
-installed; only its SIGNOFF PASS counts as signed off.
+(with the klayout module for the GDS checks, `PYTHON_EXE`) and the sky130A PDK in `$PDK_ROOT`. Sign-off is the
+machine's `signoff` command, which the project uses as it is installed; only its SIGNOFF PASS counts as signed off.
 
 ## Use
 
@@ -189,8 +206,9 @@ installed; only its SIGNOFF PASS counts as signed off.
 | `make unit` | unit benches of every RTL unit |
 | `make bench-all` | the eleven top-level bench runs |
 | `make place` | synthesis, floorplan, grid, scan replacement, placement and scan stitching |
-| `make gds` | the flow on to the clock tree, global and detailed routing, antenna repair on the route, the post-route repair stage, fill, final database and GDS; `ROUTE_ROUNDS`, `REPAIR_ROUTE_ROUNDS` and `FIX_ROUTE_ROUNDS` give the detailed router's last round in each routing stage. The post-route repair of slew, setup and hold with extracted parasitics runs only with `FIX_REPAIR=1`, since its router routes the whole design again from round 0 (runs/route_09); by default the stage reports the extracted figures and passes the database through |
+| `make gds` | the flow on to the clock tree, global and detailed routing (with a via3 keep-out over each of the SRAMs' own via3 cuts from the global route on, `scripts/sram_cuts.py`), antenna repair on the route, the post-route repair stage, fill, final database and GDS; `ROUTE_ROUNDS`, `REPAIR_ROUTE_ROUNDS` and `FIX_ROUTE_ROUNDS` give the detailed router's last round in each routing stage. The post-route repair of slew, setup and hold with extracted parasitics runs only with `FIX_REPAIR=1`, since its router routes the whole design again from round 0 (runs/route_09); by default the stage reports the extracted figures and passes the database through |
 | `make views` | hand-off views in `build/handoff`: final database, GDS, abstract LEF, netlist, SDC by mode, SPEF and Liberty by corner, timing summary and worst paths of each mode and corner, static IR drop of each rail with its maps, global-route usage by layer with its map, and an index (`README.txt`) |
+| `make check-gds-antenna`, `make check-gds-macros` | the own checks of the merged GDS (`GDS_CHECK`, default the base's): partial antenna ratios with the metal and gates inside cells and SRAMs, and the kit's back-end rules inside the SRAMs' outlines; the targets ending in `-fault` run them on their planted faults |
 | `make track-budget` | wires of every SRAM face by port against the tracks of every channel, on the grid's database or the one that `BUDGET_DB` names (a placement, or a global route with its guides) |
 | `make eco` | the bright-target revision on the base's final database: patched RTL and its synthesis, the change's gates, the ECO script |
 | `make eco-views`, `make eco-picture` | the same hand-off views of the revision in `build/handoff_eco` (its usage from a global route of its final database in a session that is not saved), and a picture of its new cells |
