@@ -9,20 +9,24 @@ ARE_SOURCES := signoff/are.sources.toml
 # post-route repair stage
 ROUTE_ROUNDS ?= 4
 REPAIR_ROUTE_ROUNDS ?= 1
+CLEAR_ROUTE_ROUNDS ?= 1
 FIX_ROUTE_ROUNDS ?= 0
 # The post-route repair stage's detailed router starts again from round 0 over the whole design, which on an
 # unfinished route leaves far more markers than it read (runs/route_09), so the stage repairs only with
 # FIX_REPAIR = 1 and otherwise passes the database through with its extracted figures.
 FIX_REPAIR ?= 0
+# The scripts that the clearing rounds of both revisions run
+ARE_CLEAR_SCRIPTS := scripts/check_gds_antenna.py scripts/check_gds_macros.py scripts/clear_nets.py
 ARE_FIX_SPEF := $(ARE_BUILD_DIR)/fix_ss_100C_1v60.spef $(ARE_BUILD_DIR)/fix_ff_n40C_1v95.spef
-export ARE_HANDOFF ROUTE_ROUNDS REPAIR_ROUTE_ROUNDS FIX_ROUTE_ROUNDS FIX_REPAIR
+export ARE_HANDOFF ROUTE_ROUNDS REPAIR_ROUTE_ROUNDS CLEAR_ROUTE_ROUNDS FIX_ROUTE_ROUNDS FIX_REPAIR PYTHON_EXE
 
-.PHONY: cts grt route repair fix final gds views report congestion-picture supply-sources check-supply-sources are-back-force
+.PHONY: cts grt route repair clear fix final gds views report congestion-picture supply-sources check-supply-sources are-back-force
 
 cts: $(ARE_BUILD_DIR)/cts.odb
 grt: $(ARE_BUILD_DIR)/grt.odb
 route: $(ARE_BUILD_DIR)/route.odb
 repair: $(ARE_BUILD_DIR)/repair.odb
+clear: $(ARE_BUILD_DIR)/clear.odb
 fix: $(ARE_BUILD_DIR)/fix.odb
 final: $(ARE_BUILD_DIR)/final.odb
 gds: $(ARE_BUILD_DIR)/final.gds
@@ -42,15 +46,22 @@ $(eval $(call back_stamp,$(ARE_VIEWS)/sram_cuts.inputs,scripts/sram_cuts.py))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/grt.inputs,flow/are/grt.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/cts.odb \
     $(ARE_VIEWS)/sram_cuts.txt))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/route.inputs,flow/are/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/grt.odb))
-$(eval $(call back_stamp,$(ARE_BUILD_DIR)/repair.inputs,flow/are/repair.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/route.odb))
-$(eval $(call back_stamp,$(ARE_BUILD_DIR)/fix_extract.inputs,flow/are/fix_extract.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/repair.odb))
-$(eval $(call back_stamp,$(ARE_BUILD_DIR)/fix.inputs,flow/are/fix.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/repair.odb $(ARE_FIX_SPEF) $(ARE_BUILD_DIR)/fix.settings))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/repair.inputs,flow/are/repair.tcl flow/lib/clear.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/route.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/clear.inputs,flow/are/clear.tcl flow/lib/clear.tcl flow/lib/route.tcl flow/are/gds.py $(ARE_CLEAR_SCRIPTS) $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/repair.odb $(ARE_BUILD_DIR)/clear.settings))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/fix_extract.inputs,flow/are/fix_extract.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/clear.odb))
+$(eval $(call back_stamp,$(ARE_BUILD_DIR)/fix.inputs,flow/are/fix.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/clear.odb $(ARE_FIX_SPEF) $(ARE_BUILD_DIR)/fix.settings))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/final.inputs,flow/are/finish.tcl flow/lib/finish.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/fix.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/gds.inputs,flow/are/gds.py $(ARE_BUILD_DIR)/final.def))
 $(eval $(call back_stamp,$(ARE_HANDOFF)/views.inputs,flow/are/views.tcl flow/lib/corner.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/final.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/handoff_timing.inputs,flow/are/handoff_timing.tcl flow/lib/corner.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/final.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/handoff_ir.inputs,flow/are/handoff_ir.tcl flow/lib/corner.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_SOURCES) $(ARE_BUILD_DIR)/final.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/handoff_congestion.inputs,flow/are/handoff_congestion.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/grt.odb))
+
+# The clearing round's router rounds, rewritten only when they change
+$(ARE_BUILD_DIR)/clear.settings: are-back-force
+	@mkdir -p $(dir $@)
+	@echo "CLEAR_ROUTE_ROUNDS=$(CLEAR_ROUTE_ROUNDS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The post-route repair stage's settings, rewritten only when they change
 $(ARE_BUILD_DIR)/fix.settings: are-back-force
@@ -64,7 +75,7 @@ $(ARE_BUILD_DIR)/cts.odb: $(ARE_BUILD_DIR)/cts.inputs
 	$(OPENROAD) flow/are/cts.tcl > $(ARE_LOGS)/cts.log 2>&1 || (tail -20 $(ARE_LOGS)/cts.log; exit 1)
 	@grep -h "^cts:\|^worst slack\|^tns" $(ARE_LOGS)/cts.log | tail -16
 
-# The SRAMs' via3 cuts, kept out of the router's via3 (scripts/sram_cuts.py)
+# Keep-outs over the SRAMs: their via3 cuts, and their outlines but for the signal pins (scripts/sram_cuts.py)
 $(ARE_VIEWS)/sram_cuts.txt: $(ARE_VIEWS)/sram_cuts.inputs
 	@mkdir -p $(ARE_LOGS)
 	klayout -zz -rd out=$@ -r scripts/sram_cuts.py > $(ARE_LOGS)/sram_cuts.log 2>&1 || (tail -20 $(ARE_LOGS)/sram_cuts.log; exit 1)
@@ -84,6 +95,13 @@ $(ARE_BUILD_DIR)/repair.odb: $(ARE_BUILD_DIR)/repair.inputs
 	@mkdir -p $(ARE_LOGS)
 	$(OPENROAD) flow/are/repair.tcl > $(ARE_LOGS)/repair.log 2>&1 || (tail -20 $(ARE_LOGS)/repair.log; exit 1)
 	@grep -h "^repair:" $(ARE_LOGS)/repair.log
+
+# Clearing round: the own GDS checks on the repaired route, diodes and a route again round their misses
+# (flow/lib/clear.tcl)
+$(ARE_BUILD_DIR)/clear.odb: $(ARE_BUILD_DIR)/clear.inputs
+	@mkdir -p $(ARE_LOGS)
+	$(OPENROAD) flow/are/clear.tcl > $(ARE_LOGS)/clear.log 2>&1 || (tail -20 $(ARE_LOGS)/clear.log; exit 1)
+	@grep -h "^clear:\|^base:" $(ARE_LOGS)/clear.log
 
 # The post-route repair reads parasitics that a session of their own extracts, since the extractor reorders
 # the routed wires in its database (flow/are/fix_extract.tcl).

@@ -22,7 +22,7 @@ eco-views: $(ARE_ECO_HANDOFF)/README.txt
 $(eval $(call back_stamp,$(ARE_ECO_DIR)/source.inputs,$(ARE_ECO_PATCHES) design.json scripts/eco_design.py $(wildcard rtl/*.v rtl/*.vh tb/*.sv)))
 $(eval $(call back_stamp,$(ARE_ECO_DIR)/synth.inputs,flow/are/synth.tcl flow/are/abc.script $(ARE_LIBRARY) $(ARE_ECO_DIR)/design.json $(ARE_VIEWS)/views.inputs))
 $(eval $(call back_stamp,$(ARE_ECO_DIR)/gates.inputs,flow/are_eco/gates.tcl eco/bright_gates.v $(ARE_LIBRARY)))
-$(eval $(call back_stamp,$(ARE_ECO_DIR)/final.inputs,flow/are_eco/eco.tcl flow/are_eco/leaves.tcl flow/lib/route.tcl flow/lib/finish.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_ECO_DIR)/gates.json $(ARE_BUILD_DIR)/final.odb $(ARE_BUILD_DIR)/scan_chains.txt))
+$(eval $(call back_stamp,$(ARE_ECO_DIR)/final.inputs,flow/are_eco/eco.tcl flow/are_eco/leaves.tcl flow/lib/route.tcl flow/lib/clear.tcl flow/lib/finish.tcl flow/are/gds.py $(ARE_CLEAR_SCRIPTS) $(ARE_BUILD_DIR)/clear.settings $(ARE_LIBRARY) $(ARE_SDC) $(ARE_ECO_DIR)/gates.json $(ARE_BUILD_DIR)/final.odb $(ARE_BUILD_DIR)/scan_chains.txt))
 $(eval $(call back_stamp,$(ARE_ECO_DIR)/gds.inputs,flow/are/gds.py $(ARE_ECO_DIR)/final.def))
 $(eval $(call back_stamp,$(ARE_ECO_HANDOFF)/views.inputs,flow/are/views.tcl flow/lib/corner.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_ECO_DIR)/final.odb))
 $(eval $(call back_stamp,$(ARE_ECO_DIR)/handoff_timing.inputs,flow/are/handoff_timing.tcl flow/lib/corner.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_ECO_DIR)/final.odb))

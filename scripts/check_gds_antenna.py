@@ -15,8 +15,10 @@ piece's diffusion area (diffusion outside the gates, and taps):
   - pieces without diffusion are held to the limit at zero diffusion (400 on met1 to met5, 75 on li1);
   - pieces with diffusion are held to the straight part of the limit above its second point, so that a
     diffusion area under 0.0225 um2 is given a little more than the table allows.
-Each piece over its limit is a miss: "MISS antenna/LAYER: ratio R against L at (X, Y) um, INSTANCE", the
-instance being the DEF component under the piece's largest gate when --def and --lef are given.
+Each piece over its limit is a miss: "MISS antenna/LAYER: ratio R against L at (X, Y) um, INSTANCE, ...,
+wire at (X, Y) um", the instance being the DEF component under the piece's largest gate when --def and --lef
+are given, and the wire point one inside the piece's largest shape of the layer in the top cell (the block's
+own wiring), or "none" where the piece has no such shape.
 Cut layers' area ratios (ANTENNADIFFAREARATIO of mcon, via to via4) are not checked here.
 
 Lines: MISS, REPORT, PASS, FAIL. Exit status 1 on any miss or error: a missing file or cell, a layer or
@@ -107,6 +109,17 @@ def limit(points, diffusion):
             return r0 + (diffusion - a0) * (r1 - r0) / (a1 - a0)
     (a0, r0), (a1, r1) = points[-2], points[-1]
     return r1 + (diffusion - a1) * (r1 - r0) / (a1 - a0)
+
+
+def wire_point(region, dbu):
+    """A point inside the largest of a piece's shapes in the top cell (the block's own wires), or "none"."""
+    polygons = list(region.merged().each())
+    if not polygons:
+        return "none"
+    largest = max(polygons, key=lambda p: p.area())
+    piece = largest.decompose_trapezoids(db.Polygon.TD_htrapezoids)[0].bbox()
+    centre = piece.center()
+    return f"({centre.x * dbu:.3f}, {centre.y * dbu:.3f}) um"
 
 
 def main():
@@ -226,7 +239,7 @@ def main():
             where = db.DPoint(centre.x * dbu, centre.y * dbu)
             print(f"MISS antenna/{metal_name}: ratio {ratio:.0f} against {allowed:.0f} at ({where.x:.3f}, {where.y:.3f}) um,"
                   f" {instance_at(where)}, gate area {gate_area:.4f} um2, side area {side:.2f} um2,"
-                  f" diffusion {diffusion:.4f} um2")
+                  f" diffusion {diffusion:.4f} um2, wire at {wire_point(l2n.shapes_of_net(net, metal, False), dbu)}")
             layer_misses += 1
         misses += layer_misses
         print(f"REPORT antenna/{metal_name}: {layer_misses} pieces over the limit, {time.time() - layer_start:.0f} s")

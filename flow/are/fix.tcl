@@ -14,7 +14,7 @@ source flow/lib/route.tcl
 set fix_route_rounds [expr {[info exists ::env(FIX_ROUTE_ROUNDS)] ? $::env(FIX_ROUTE_ROUNDS) : 0}]
 set fix_repair [expr {[info exists ::env(FIX_REPAIR)] ? $::env(FIX_REPAIR) : 1}]
 set ::clock_tree_built 1
-flow_open repair
+flow_open clear
 set block [ord::get_db_block]
 set_dont_use $kit_dont_use
 set_propagated_clock [all_clocks]

@@ -1,4 +1,4 @@
-# are: parasitics of the antenna repair stage's routed database, for the post-route repair stage
+# are: parasitics of the clearing round's routed database, for the post-route repair stage
 # The extraction runs in a session of its own and its database is never saved: the extractor orders the
 # routed wires of every net in place, and the detailed router later reads such wires as non-orthogonal
 # (DRT-1010 on 18 nets in the post-route repair stage's fourth run, runs/route_08). The repair session reads
@@ -10,7 +10,7 @@ source flow/lib/flow.tcl
 # minimum at the fast one, as the hand-off views do.
 set rules_of {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 set ::clock_tree_built 1
-flow_open repair
+flow_open clear
 define_process_corner -ext_model_index 0 X
 foreach corner $corners {
     if {![dict exists $rules_of $corner]} {

@@ -30,8 +30,8 @@ technology.load(os.path.join(platform, "sky130hd.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
-# The DEF's obstructions (the via3 keep-outs over the SRAMs, flow/lib/route.tcl) guide the router only and are
-# no layout.
+# The DEF's obstructions (the keep-outs over the SRAMs, flow/lib/route.tcl) guide the router only and are no
+# layout.
 options.lefdef_config.produce_blockages = False
 
 # DEF, with every cell emptied for its GDS

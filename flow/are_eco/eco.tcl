@@ -2,6 +2,8 @@
 source flow/are/settings.tcl
 source flow/lib/flow.tcl
 source flow/lib/finish.tcl
+source flow/lib/route.tcl
+source flow/lib/clear.tcl
 source flow/are_eco/leaves.tcl
 package require json
 
@@ -445,37 +447,7 @@ report_checks -path_delay max -through [get_nets u_corr/acc_write_kept] -format 
 # each new pin to the nearest base pin. The global router is left out: in the crowded logic it sent the new
 # nets round the overflow, and a three-pin net of the line test within 80 um got wires 200 um away and
 # 240 fF. The router's first round routes the nets, and the next ones work round the markers near them.
-set tech [[ord::get_db] getTech]
-set gcell [lindex [[$block getGCellGrid] getGridX] 1]
-set pin_layer [$tech findLayer li1]
-set guide_layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
-
-proc eco_pin_cell {iterm} {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2 / $::gcell * $::gcell}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2 / $::gcell * $::gcell}]
-    return [list $x $y]
-}
-
-proc eco_guide_box {net cells} {
-    set xs [lmap cell $cells {lindex $cell 0}]
-    set ys [lmap cell $cells {lindex $cell 1}]
-    set x0 [expr {max(0, [tcl::mathfunc::min {*}$xs] - $::gcell)}]
-    set y0 [expr {max(0, [tcl::mathfunc::min {*}$ys] - $::gcell)}]
-    set x1 [expr {[tcl::mathfunc::max {*}$xs] + 2 * $::gcell}]
-    set y1 [expr {[tcl::mathfunc::max {*}$ys] + 2 * $::gcell}]
-    set layers $::guide_layers
-    foreach layer $layers above [concat [lrange $layers 1 end] [lindex $layers end]] {
-        odb::dbGuide_create $net $layer $above [odb::Rect box $x0 $y0 $x1 $y1] 0
-    }
-}
-
-proc eco_guide_pin {net cell} {
-    lassign $cell x y
-    set guide [odb::dbGuide_create $net $::pin_layer [lindex $::guide_layers 0] \
-        [odb::Rect box $x $y [expr {$x + $::gcell}] [expr {$y + $::gcell}]] 0]
-    $guide setIsConnectedToTerm 1
-}
+flow_guide_grid
 
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
@@ -485,9 +457,9 @@ foreach net [dict values $touched] {
     set base_cells {}
     foreach iterm [$net getITerms] {
         if {[dict exists $base_places [[$iterm getInst] getName]]} {
-            lappend base_cells [eco_pin_cell $iterm]
+            lappend base_cells [flow_pin_cell $iterm]
         } else {
-            lappend new_cells [eco_pin_cell $iterm]
+            lappend new_cells [flow_pin_cell $iterm]
         }
     }
     if {![dict exists $base_nets [$net getName]]} {
@@ -497,9 +469,9 @@ foreach net [dict values $touched] {
         foreach guide [$net getGuides] {
             odb::dbGuide_destroy $guide
         }
-        eco_guide_box $net [concat $new_cells $base_cells]
+        flow_guide_box $net [concat $new_cells $base_cells]
         foreach cell [concat $new_cells $base_cells] {
-            eco_guide_pin $net $cell
+            flow_guide_pin $net $cell
         }
         continue
     }
@@ -513,14 +485,19 @@ foreach net [dict values $touched] {
                 set box [list $cell $base]
             }
         }
-        eco_guide_box $net $box
-        eco_guide_pin $net $cell
+        flow_guide_box $net $box
+        flow_guide_pin $net $cell
     }
 }
 puts "eco: [dict size $touched] nets routed again"
 set drc_report $eco_dir/eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter [expr {$route_rounds - 1}] -verbose 1
 global_connect
+
+# Clearing round: the own GDS checks on the route, diodes and a route again round their misses
+# (flow/lib/clear.tcl), up to the router's round CLEAR_ROUTE_ROUNDS (flow/are_back.mk)
+set clear_route_rounds [expr {[info exists ::env(CLEAR_ROUTE_ROUNDS)] ? $::env(CLEAR_ROUTE_ROUNDS) : 1}]
+puts "eco: [flow_clear eco $eco_dir/clear $clear_route_rounds] nets routed again round the GDS checks' misses"
 
 # Fill and checks
 filler_placement $fill_masters

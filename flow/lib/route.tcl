@@ -19,20 +19,19 @@ proc flow_report_slack {prefix stage} {
     report_checks -path_delay max -group_path_count 5 -format end
 }
 
-# Via3 keep-outs over the SRAMs
-# The SRAMs' LEF views have no cut-layer obstructions, so the detailed router could put a via3 within the via3
-# spacing (0.2 um) of a via3 inside the macro, which only the merged GDS shows. Each of the macro's via3 cuts,
-# grown by 0.195 um (scripts/sram_cuts.py), becomes a via3 obstruction over every placed SRAM. The obstructions
-# are kept in the database, so that every later route of the block and of its ECO revision respects them.
+# Keep-outs over the SRAMs
+# The SRAMs' LEF views have no cut-layer obstructions and leave parts of each outline free on met1 to met4, so
+# the detailed router could put a via3 within the via3 spacing (0.2 um) of a via3 inside the macro, and wires
+# inside the outline, which only the merged GDS shows. scripts/sram_cuts.py writes each of the macro's via3
+# cuts grown by 0.195 um, and its outline less a window round each signal pin on met1 to met4 and via to via3;
+# each box becomes an obstruction on its layer over every placed SRAM. The obstructions are kept in the
+# database, so that every later route of the block and of its ECO revision respects them.
 proc flow_sram_cut_obstructions {path} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
-    set layer [$tech findLayer via3]
-    foreach obstruction [$block getObstructions] {
-        if {[[$obstruction getBBox] getTechLayer] eq $layer} {
-            puts "grt: via3 obstructions already in the database, none added"
-            return
-        }
+    if {[llength [$block getObstructions]]} {
+        puts "grt: obstructions already in the database, none added"
+        return
     }
     if {![file exists $path]} {
         flow_fail "grt: $path is missing"
@@ -43,12 +42,12 @@ proc flow_sram_cut_obstructions {path} {
         if {$line eq "" || [string index $line 0] eq "#"} {
             continue
         }
-        if {[llength $line] != 6 || [lindex $line 1] ne "via3"} {
+        if {[llength $line] != 6 || [$tech findLayer [lindex $line 1]] eq "NULL"} {
             close $channel
             flow_fail "grt: unread line in $path: $line"
         }
-        lassign $line master cut x0 y0 x1 y1
-        dict lappend boxes $master [list [flow_dbu $x0] [flow_dbu $y0] [flow_dbu $x1] [flow_dbu $y1]]
+        lassign $line master layer_name x0 y0 x1 y1
+        dict lappend boxes $master [list $layer_name [flow_dbu $x0] [flow_dbu $y0] [flow_dbu $x1] [flow_dbu $y1]]
     }
     close $channel
     set count 0
@@ -65,7 +64,8 @@ proc flow_sram_cut_obstructions {path} {
         set orientation [$inst getOrient]
         lassign [$inst getLocation] origin_x origin_y
         foreach box [dict get $boxes $master] {
-            lassign $box x0 y0 x1 y1
+            lassign $box layer_name x0 y0 x1 y1
+            set layer [$tech findLayer $layer_name]
             # The instance's location is the lower left corner of its outline in every orientation.
             switch $orientation {
                 R0 { set a [list $x0 $y0 $x1 $y1] }
@@ -81,7 +81,45 @@ proc flow_sram_cut_obstructions {path} {
         }
     }
     if {!$count} {
-        flow_fail "grt: no SRAM for the via3 obstructions of $path"
+        flow_fail "grt: no SRAM for the obstructions of $path"
     }
-    puts "grt: $count via3 obstructions over the SRAMs"
+    puts "grt: $count obstructions over the SRAMs"
+}
+
+# Guides of nets routed again on a routed database
+# A net gets a guide box over the gcells of the pins given (one gcell round them, two above and right), on met1
+# to met4, and each new pin a li1 guide at its gcell, as the detailed router wants for a pin's access. The global
+# router is left out: in the crowded logic it sends such nets far round the overflow.
+proc flow_guide_grid {} {
+    set tech [[ord::get_db] getTech]
+    set ::gcell [lindex [[[ord::get_db_block] getGCellGrid] getGridX] 1]
+    set ::pin_layer [$tech findLayer li1]
+    set ::guide_layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
+}
+
+proc flow_pin_cell {iterm} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $::gcell * $::gcell}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $::gcell * $::gcell}]
+    return [list $x $y]
+}
+
+proc flow_guide_box {net cells} {
+    set xs [lmap cell $cells {lindex $cell 0}]
+    set ys [lmap cell $cells {lindex $cell 1}]
+    set x0 [expr {max(0, [tcl::mathfunc::min {*}$xs] - $::gcell)}]
+    set y0 [expr {max(0, [tcl::mathfunc::min {*}$ys] - $::gcell)}]
+    set x1 [expr {[tcl::mathfunc::max {*}$xs] + 2 * $::gcell}]
+    set y1 [expr {[tcl::mathfunc::max {*}$ys] + 2 * $::gcell}]
+    set layers $::guide_layers
+    foreach layer $layers above [concat [lrange $layers 1 end] [lindex $layers end]] {
+        odb::dbGuide_create $net $layer $above [odb::Rect box $x0 $y0 $x1 $y1] 0
+    }
+}
+
+proc flow_guide_pin {net cell} {
+    lassign $cell x y
+    set guide [odb::dbGuide_create $net $::pin_layer [lindex $::guide_layers 0] \
+        [odb::Rect box $x $y [expr {$x + $::gcell}] [expr {$y + $::gcell}]] 0]
+    $guide setIsConnectedToTerm 1
 }

@@ -206,11 +206,11 @@ machine's `signoff` command, which the project uses as it is installed; only its
 | `make unit` | unit benches of every RTL unit |
 | `make bench-all` | the eleven top-level bench runs |
 | `make place` | synthesis, floorplan, grid, scan replacement, placement and scan stitching |
-| `make gds` | the flow on to the clock tree, global and detailed routing (with a via3 keep-out over each of the SRAMs' own via3 cuts from the global route on, `scripts/sram_cuts.py`), antenna repair on the route, the post-route repair stage, fill, final database and GDS; `ROUTE_ROUNDS`, `REPAIR_ROUTE_ROUNDS` and `FIX_ROUTE_ROUNDS` give the detailed router's last round in each routing stage. The post-route repair of slew, setup and hold with extracted parasitics runs only with `FIX_REPAIR=1`, since its router routes the whole design again from round 0 (runs/route_09); by default the stage reports the extracted figures and passes the database through |
+| `make gds` | the flow on to the clock tree, global and detailed routing (with keep-outs over the SRAMs from the global route on: each of their own via3 cuts, and their outlines on met1 to met4 and via to via3 but for a window at each signal pin, `scripts/sram_cuts.py`), antenna repair on the route, the clearing round (the own GDS checks on the repaired route, diodes beside the pins of each piece over the antenna limit and a route again of those nets and of the nets at markers inside the SRAM outlines, `flow/lib/clear.tcl`), the post-route repair stage, fill, final database and GDS; `ROUTE_ROUNDS`, `REPAIR_ROUTE_ROUNDS`, `CLEAR_ROUTE_ROUNDS` and `FIX_ROUTE_ROUNDS` give the detailed router's last round in each routing stage. The post-route repair of slew, setup and hold with extracted parasitics runs only with `FIX_REPAIR=1`, since its router routes the whole design again from round 0 (runs/route_09); by default the stage reports the extracted figures and passes the database through |
 | `make views` | hand-off views in `build/handoff`: final database, GDS, abstract LEF, netlist, SDC by mode, SPEF and Liberty by corner, timing summary and worst paths of each mode and corner, static IR drop of each rail with its maps, global-route usage by layer with its map, and an index (`README.txt`) |
 | `make check-gds-antenna`, `make check-gds-macros` | the own checks of the merged GDS (`GDS_CHECK`, default the base's): partial antenna ratios with the metal and gates inside cells and SRAMs, and the kit's back-end rules inside the SRAMs' outlines; the targets ending in `-fault` run them on their planted faults |
 | `make track-budget` | wires of every SRAM face by port against the tracks of every channel, on the grid's database or the one that `BUDGET_DB` names (a placement, or a global route with its guides) |
-| `make eco` | the bright-target revision on the base's final database: patched RTL and its synthesis, the change's gates, the ECO script |
+| `make eco` | the bright-target revision on the base's final database: patched RTL and its synthesis, the change's gates, the ECO script with the same clearing round after its route |
 | `make eco-views`, `make eco-picture` | the same hand-off views of the revision in `build/handoff_eco` (its usage from a global route of its final database in a session that is not saved), and a picture of its new cells |
 | `make signoff` | every stage of both revisions from a clean checkout to GDS and the views, then the sign-off command and the project's own checks (with their planted faults for the base); it fails on a miss that `signoff/pending` does not list |
 
