@@ -32,6 +32,7 @@ MARGIN_RATIO = 1.1
 NEAR_UM = 0.5
 LAYERS = {"li1": (67, 20), "met1": (68, 20), "met2": (69, 20), "met3": (70, 20), "met4": (71, 20), "met5": (72, 20),
           "mcon": (67, 44), "via": (68, 44), "via2": (69, 44), "via3": (70, 44), "via4": (71, 44)}
+ROUTING = ["met1", "met2", "met3", "met4", "met5"]
 NET_PROPERTY = 1
 ANTENNA = re.compile(r"^MISS antenna/(\w+): ratio (\d+) against (\d+) at \(([-0-9.]+), ([-0-9.]+)\) um, .*"
                      r"diffusion ([0-9.]+) um2, wire at (?:\(([-0-9.]+), ([-0-9.]+)\) um|none)$")
@@ -58,8 +59,9 @@ def read_def(def_path, lef_paths):
     return layout
 
 
-def nets_near(layout, top, names, box):
-    """Net names of the top cell's wires and via instances on the layers NAMES that touch BOX (um)."""
+def nets_near(layout, top, names, box, vias=True):
+    """Net names of the top cell's wires on the layers NAMES that touch BOX (um), and with VIAS those of the via
+    instances with a shape on those layers that touch it."""
     found = set()
     search = db.DBox(box.left, box.bottom, box.right, box.top).to_itype(layout.dbu)
     for name in names:
@@ -70,16 +72,21 @@ def nets_near(layout, top, names, box):
             net = shape.property(NET_PROPERTY)
             if net is not None:
                 found.add(str(net))
-    for inst in top.each_touching_inst(search):
+    # A via's instance carries no net name: its net is that of the wires that touch it.
+    for inst in top.each_touching_inst(search) if vias else []:
         if not inst.cell.name.startswith("VIA"):
             continue
-        net = inst.property(NET_PROPERTY)
-        if net is None:
+        layers = [layout.find_layer(*LAYERS[name]) for name in names]
+        if not any(index is not None and not inst.cell.bbox_per_layer(index).empty() for index in layers):
             continue
-        for name in names:
+        for name in ROUTING:
             index = layout.find_layer(*LAYERS[name])
-            if index is not None and not inst.cell.bbox_per_layer(index).empty():
-                found.add(str(net))
+            if index is None:
+                continue
+            for shape in top.shapes(index).each_touching(inst.bbox()):
+                net = shape.property(NET_PROPERTY)
+                if net is not None:
+                    found.add(str(net))
     return found
 
 
@@ -143,7 +150,7 @@ def main():
         nets = set()
         if wire_x is not None:
             point = db.DBox(float(wire_x), float(wire_y), float(wire_x), float(wire_y))
-            nets = nets_near(layout, top, [layer], point) - {"VDD", "VSS"}
+            nets = nets_near(layout, top, [layer], point, vias=False) - {"VDD", "VSS"}
         if not nets:
             print(f"clear_nets: no net for: {line}")
             continue

@@ -29,15 +29,24 @@ from -0.872 to -0.866 ns, while its routing count rises from 17,652 to 17,741. T
 Two faults of release 1.2's GDS lay where the sign-off command reads the cells and SRAMs by their LEF views, and
 neither the command nor the router showed them: a via3 0.13 um from two via3 cuts inside bank 0's SRAM (via3.2,
 net1096 dropping from met5 onto the SRAM's supply ring), and met1 to met5 pieces over the antenna limit once a
-driver or diode counts only from the metal that joins it. Two own checks of the merged GDS now measure both
-(`make check-gds-antenna`, `make check-gds-macros`, below), and the global route stage places a via3 keep-out over
-each of the SRAMs' own via3 cuts (`scripts/sram_cuts.py`), which every later route of both revisions keeps. On the
-layout that the flow now builds (runs/route_17, flow of a844663) the router still leaves net1096's via3 on the
-keep-outs among the unfinished route's markers, where the command's routing check now counts it; the own checks
-find 40 pieces over the antenna limit and 12 markers of the kit's rules inside the SRAMs, and both stand open in
-`signoff/pending`. Antenna repair with jumpers on the global route, the one further attempt, did not end
-(runs/route_18). Every figure of the command on the base equals release 1.2's but the routing count (16,359
-against 16,355).
+driver or diode counts only from the metal that joins it. Two own checks of the merged GDS measure both (`make
+check-gds-antenna`, `make check-gds-macros`, below). On the layout of record (runs/route_17, flow of a844663, with
+a via3 keep-out over each of the SRAMs' own via3 cuts) the router still leaves net1096's via3 on the keep-outs
+among the unfinished route's markers, where the command's routing check counts it; the own checks find 40 pieces
+over the antenna limit and 12 markers of the kit's rules inside the SRAMs, and both stand open in
+`signoff/pending`. Antenna repair with jumpers on the global route did not end (runs/route_18;
+`runs/route_18/grt_antennas.patch` applies to the flow of a844663).
+
+The flow now mends both where they arise, in the base and in the ECO script. The keep-outs cover each SRAM's
+whole outline on met1 to met4 and via to via3, but for a window round each signal pin (`scripts/sram_cuts.py`),
+and a clearing round after the antenna repair, and after the ECO script's route, runs both GDS checks on the
+routed database, puts diodes beside the pins of each piece over the antenna limit and routes again those nets and
+the nets at markers inside the SRAM outlines (`flow/lib/clear.tcl`). The base run of this flow (runs/route_19)
+had not reached its final layout when this record was written: its route stage left 32,430 router markers
+after round 4 (31,512 on runs/route_17) with no via3.2 and no m1 or m2 marker inside the SRAMs, but net1096 still
+drops onto the outline keep-outs in bank 0 (m4.2 twice), and the clearing round's checks, net list and diodes ran
+on that database with the router stubbed (764 antenna pieces before the repair's diodes, 13 nets at markers). The
+layout of record, and every figure below that names it, is still that of a844663 (runs/route_17, runs/eco_08).
 
 ## Targets and results
 
