@@ -570,12 +570,13 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 193 cells added, none moved; 63 antenna nets; frozen passes
    * - route_19
      - f7a0a59 (keep-outs over the SRAM outlines, clearing round after the antenna repair), 8 and 14 threads
-     - the antenna repair's round 1 when recorded; the clearing round's checks, net list and diodes run on the route
-       stage's database with the router stubbed
+     - the antenna repair stage, the clearing round started when recorded; the clearing round's checks, net list and
+       diodes run on the route stage's database with the router stubbed
      - -
      - -
      - -
      - 384 after the global route stage's repair
-     - router markers 63,889, 59,238, 55,974, 38,861, 32,430 (rounds 0 to 4), 53,406 after the repair's round 0;
+     - router markers 63,889, 59,238, 55,974, 38,861, 32,430 (rounds 0 to 4), 53,406 and 44,562 after the repair's
+       rounds 0 and 1, 90 antenna nets by the router's check;
        764 antenna pieces and 10 markers inside the SRAMs by the GDS checks on the route stage's database
      - 2,128 diodes in the antenna repair

@@ -37,9 +37,10 @@ Results so far
      - 20, 25, 28, 69, 65; the stage 3 h 27 min (02:00 to 05:35 UTC)
 
 The route stage ended at 05:35 UTC with 32,430 router markers after round 4, about as many as runs/route_17
-(31,512), and the antenna repair stage then put 2,128 diodes (2,137) and reached 53,406 markers after its round 0
-(56,763); its round 1, the clearing round, the final stages and the ECO revision had not run when this record was
-written, so this run has no final layout, sign-off run or own-check figures yet.
+(31,512), and the antenna repair stage then put 2,128 diodes (2,137) and ended at 06:13 UTC with 53,406 and 44,562
+markers after its rounds 0 and 1 (56,763 and 41,978) and 90 nets over an antenna rule by the router's check (56).
+The clearing round had started and the final stages and the ECO revision had not run when this record was written,
+so this run has no final layout, sign-off run or own-check figures yet.
 
 The clearing round's own steps ran once on this run's route stage database with the router replaced by a stub
 (``flow_clear`` at 4 threads, 05:41 to 05:58 UTC; excerpt in ``clear_probe.txt``, from the net list's first form).
