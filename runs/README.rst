@@ -570,13 +570,12 @@ unless a column says otherwise; a dash means the stage did not produce the figur
      - 193 cells added, none moved; 63 antenna nets; frozen passes
    * - route_19
      - f7a0a59 (keep-outs over the SRAM outlines, clearing round after the antenna repair), 8 and 14 threads
-     - the antenna repair stage, the clearing round started when recorded; the clearing round's checks, net list and
-       diodes run on the route stage's database with the router stubbed
+     - final GDS; the own GDS checks on it; no ECO revision, sign-off run or other own check of this layout
      - -
      - -
      - -
      - 384 after the global route stage's repair
      - router markers 63,889, 59,238, 55,974, 38,861, 32,430 (rounds 0 to 4), 53,406 and 44,562 after the repair's
-       rounds 0 and 1, 90 antenna nets by the router's check;
-       764 antenna pieces and 10 markers inside the SRAMs by the GDS checks on the route stage's database
+       rounds 0 and 1, 44,907 after the clearing round's round 1; GDS checks on the final GDS: 16 antenna pieces,
+       10 markers inside the SRAMs (via3.2 twice at the same place as on route_17)
      - 2,128 diodes in the antenna repair

@@ -1,5 +1,5 @@
-Keep-outs over the SRAM outlines and the clearing round (unfinished)
-====================================================================
+Keep-outs over the SRAM outlines and the clearing round
+=======================================================
 
 The base through the flow of f7a0a59 in the checkout itself, from synthesis on with an empty build folder: ``make
 cts THREADS=8`` (00:57 to 01:21 UTC), then ``make gds THREADS=14`` from 01:21. The flow differs from that of
@@ -39,8 +39,18 @@ Results so far
 The route stage ended at 05:35 UTC with 32,430 router markers after round 4, about as many as runs/route_17
 (31,512), and the antenna repair stage then put 2,128 diodes (2,137) and ended at 06:13 UTC with 53,406 and 44,562
 markers after its rounds 0 and 1 (56,763 and 41,978) and 90 nets over an antenna rule by the router's check (56).
-The clearing round had started and the final stages and the ECO revision had not run when this record was written,
-so this run has no final layout, sign-off run or own-check figures yet.
+
+The clearing round (06:13 to 06:33 UTC, 14 threads) found 52 pieces over the antenna limit on the repaired route
+(met1 8, met2 1, met3 31, met4 2, met5 10) and 10 markers inside the SRAM outlines, put 221 diodes, routed 55 nets
+again (router markers 46,101 and 44,907 after its rounds 0 and 1) and left 64 nets over an antenna rule by the
+router's check. The final stages wrote the GDS at 06:34 (post-route stage extracted: setup -0.40 ns, hold -0.01 ns,
+5,293 slew and 47 capacitance violations). On that GDS the own macro check finds 10 markers inside the SRAM outlines
+(runs/route_17: 12): via3.2 twice at 1013.17 to 1013.48, 423.07 to 423.55 um in bank 0's supply ring, the same place
+as on runs/route_17, m4.2 once at 662.9, 422.6 um in bank 0, and m3.2 three times and m4.2 four times at bank 1's
+west edge (x 1400.6 to 1402.1, y 607 to 617 um). The own antenna check finds 16 pieces over the limit (met1 3, met3
+7, met4 2, met5 4; runs/route_17: 40); excerpts in ``final_checks.txt``. The ECO revision, the sign-off command and
+the other own checks did not run on this layout in the session; the mends therefore did not clear either fault on
+the base, and the layout of record stays runs/route_17.
 
 The clearing round's own steps ran once on this run's route stage database with the router replaced by a stub
 (``flow_clear`` at 4 threads, 05:41 to 05:58 UTC; excerpt in ``clear_probe.txt``, from the net list's first form).

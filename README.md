@@ -37,16 +37,15 @@ over the antenna limit and 12 markers of the kit's rules inside the SRAMs, and b
 `signoff/pending`. Antenna repair with jumpers on the global route did not end (runs/route_18;
 `runs/route_18/grt_antennas.patch` applies to the flow of a844663).
 
-The flow now mends both where they arise, in the base and in the ECO script. The keep-outs cover each SRAM's
-whole outline on met1 to met4 and via to via3, but for a window round each signal pin (`scripts/sram_cuts.py`),
-and a clearing round after the antenna repair, and after the ECO script's route, runs both GDS checks on the
-routed database, puts diodes beside the pins of each piece over the antenna limit and routes again those nets and
-the nets at markers inside the SRAM outlines (`flow/lib/clear.tcl`). The base run of this flow (runs/route_19)
-had not reached its final layout when this record was written: its route stage left 32,430 router markers
-after round 4 (31,512 on runs/route_17) with no via3.2 and no m1 or m2 marker inside the SRAMs, but net1096 still
-drops onto the outline keep-outs in bank 0 (m4.2 twice), and the clearing round's checks, net list and diodes ran
-on that database with the router stubbed (764 antenna pieces before the repair's diodes, 13 nets at markers). The
-layout of record, and every figure below that names it, is still that of a844663 (runs/route_17, runs/eco_08).
+The flow now tries a mend of each, in the base and in the ECO script. The keep-outs cover each SRAM's whole outline
+on met1 to met4 and via to via3, but for a window round each signal pin (`scripts/sram_cuts.py`), and a clearing
+round after the antenna repair, and after the ECO script's route, runs both GDS checks on the routed database, puts
+diodes beside the pins of each piece over the antenna limit and routes again those nets and the nets at markers
+inside the SRAM outlines (`flow/lib/clear.tcl`). The base run of this flow (runs/route_19) reached its final GDS,
+but the own macro check still finds 10 markers inside the SRAM outlines there, via3.2 twice at the same place in
+bank 0's supply ring among them, and the own antenna check 16 pieces over the limit (40 on runs/route_17); its ECO
+revision and sign-off runs have not run. The layout of record, and every figure below that names it, is still that
+of a844663 (runs/route_17, runs/eco_08).
 
 ## Targets and results
 
