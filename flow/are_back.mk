@@ -11,6 +11,8 @@ ROUTE_ROUNDS ?= 4
 REPAIR_ROUTE_ROUNDS ?= 1
 CLEAR_ROUTE_ROUNDS ?= 1
 FIX_ROUTE_ROUNDS ?= 0
+# The clearing round's passes at most, in the base and in the ECO script (flow/lib/clear.tcl)
+CLEAR_PASSES ?= 3
 # The post-route repair stage's detailed router starts again from round 0 over the whole design, which on an
 # unfinished route leaves far more markers than it read (runs/route_09), so the stage repairs only with
 # FIX_REPAIR = 1 and otherwise passes the database through with its extracted figures.
@@ -18,7 +20,8 @@ FIX_REPAIR ?= 0
 # The scripts that the clearing rounds of both revisions run
 ARE_CLEAR_SCRIPTS := scripts/check_gds_antenna.py scripts/check_gds_macros.py scripts/clear_nets.py
 ARE_FIX_SPEF := $(ARE_BUILD_DIR)/fix_ss_100C_1v60.spef $(ARE_BUILD_DIR)/fix_ff_n40C_1v95.spef
-export ARE_HANDOFF ROUTE_ROUNDS REPAIR_ROUTE_ROUNDS CLEAR_ROUTE_ROUNDS FIX_ROUTE_ROUNDS FIX_REPAIR PYTHON_EXE
+export ARE_HANDOFF ROUTE_ROUNDS REPAIR_ROUTE_ROUNDS CLEAR_ROUTE_ROUNDS CLEAR_PASSES FIX_ROUTE_ROUNDS FIX_REPAIR \
+    PYTHON_EXE
 
 .PHONY: cts grt route repair clear fix final gds views report congestion-picture supply-sources check-supply-sources are-back-force
 
@@ -57,10 +60,10 @@ $(eval $(call back_stamp,$(ARE_BUILD_DIR)/handoff_timing.inputs,flow/are/handoff
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/handoff_ir.inputs,flow/are/handoff_ir.tcl flow/lib/corner.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_SOURCES) $(ARE_BUILD_DIR)/final.odb))
 $(eval $(call back_stamp,$(ARE_BUILD_DIR)/handoff_congestion.inputs,flow/are/handoff_congestion.tcl flow/lib/route.tcl $(ARE_LIBRARY) $(ARE_SDC) $(ARE_BUILD_DIR)/grt.odb))
 
-# The clearing round's router rounds, rewritten only when they change
+# The clearing round's router rounds and passes, rewritten only when they change
 $(ARE_BUILD_DIR)/clear.settings: are-back-force
 	@mkdir -p $(dir $@)
-	@echo "CLEAR_ROUTE_ROUNDS=$(CLEAR_ROUTE_ROUNDS)" > $@.new
+	@echo "CLEAR_ROUTE_ROUNDS=$(CLEAR_ROUTE_ROUNDS) CLEAR_PASSES=$(CLEAR_PASSES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The post-route repair stage's settings, rewritten only when they change

@@ -9,7 +9,8 @@ scripts/check_gds_macros.py on them. This script reads the DEF with its net name
 (flow/are/gds.py) does, and turns each MISS line of the two logs into a line of LIST:
   - "antenna NET LAYER DIODES X Y": the net whose block wire holds the check's wire point on LAYER, the number of
     diodes (sky130_fd_sc_hd__diode_2) that bring the piece's diffusion to where the technology LEF's limit is 10%
-    above the piece's ratio, at most --max-diodes, and the piece's largest gate at (X, Y) um;
+    above the piece's ratio, at most --max-diodes (48 by default, 20.9 um2, for a limit of about 11,000 on met2
+    to met5), and the piece's largest gate at (X, Y) um;
   - "macro NET RULE": each net with a block wire or via within 0.5 um of a marker of the kit's rules inside an
     SRAM outline.
 An antenna miss without a wire point or a net there, and a marker without a block net near it, are printed
@@ -121,7 +122,7 @@ def main():
     parser.add_argument("--antenna", required=True)
     parser.add_argument("--macros", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--max-diodes", type=int, default=8)
+    parser.add_argument("--max-diodes", type=int, default=48)
     options = parser.parse_args()
     rules = read_tech(options.tlef)
     diode_area = None

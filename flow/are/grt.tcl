@@ -65,6 +65,11 @@ proc overflow_of {report} {
 }
 
 
+# Keep-outs over the SRAMs
+# They are placed ahead of the global route, which takes them as blockages, so that the guides that bound the
+# detailed router keep off the SRAMs' outlines on met1 to met4 but at the signal pins' windows.
+flow_sram_cut_obstructions $views_dir/sram_cuts.txt
+
 set congestion_report $build_dir/congestion.rpt
 set picture_boxes $build_dir/congestion_boxes.txt
 file delete -force $congestion_report
@@ -116,7 +121,5 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: $clock_ndr_nets trunk and tap nets with twice the spacing"
 flow_sram_masters_as BLOCK
-
-flow_sram_cut_obstructions $views_dir/sram_cuts.txt
 flow_save grt
 

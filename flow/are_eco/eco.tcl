@@ -495,9 +495,12 @@ detailed_route -output_drc $drc_report -droute_end_iter [expr {$route_rounds - 1
 global_connect
 
 # Clearing round: the own GDS checks on the route, diodes and a route again round their misses
-# (flow/lib/clear.tcl), up to the router's round CLEAR_ROUTE_ROUNDS (flow/are_back.mk)
+# (flow/lib/clear.tcl), up to CLEAR_PASSES passes, each up to the router's round CLEAR_ROUTE_ROUNDS
+# (flow/are_back.mk)
 set clear_route_rounds [expr {[info exists ::env(CLEAR_ROUTE_ROUNDS)] ? $::env(CLEAR_ROUTE_ROUNDS) : 1}]
-puts "eco: [flow_clear eco $eco_dir/clear $clear_route_rounds] nets routed again round the GDS checks' misses"
+set clear_passes [expr {[info exists ::env(CLEAR_PASSES)] ? $::env(CLEAR_PASSES) : 3}]
+set cleared [flow_clear eco $eco_dir/clear $clear_route_rounds $clear_passes]
+puts "eco: $cleared nets routed again round the GDS checks' misses"
 
 # Fill and checks
 filler_placement $fill_masters
