@@ -579,3 +579,12 @@ unless a column says otherwise; a dash means the stage did not produce the figur
        rounds 0 and 1, 44,907 after the clearing round's round 1; GDS checks on the final GDS: 16 antenna pieces,
        10 markers inside the SRAMs (via3.2 twice at the same place as on route_17)
      - 2,128 diodes in the antenna repair
+   * - route_20
+     - 4ee1666 (keep-outs ahead of the global route, clearing round in passes), 8 and 14 threads
+     - detailed route stage; the antenna repair began; no GDS, own check, ECO revision or sign-off run
+     - -1.45 at the global route stage after its repair (-0.28 with the keep-outs after the route, a trial)
+     - -8.02 at the same stage
+     - +0.06 at the same stage
+     - 45 and 707 after the global route stage's repair
+     - router markers 69,210, 60,719, 58,717, 39,949, 32,789 (rounds 0 to 4); 802 antenna nets by the router's check
+     - guides off the SRAMs but at their pins' gcells

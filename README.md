@@ -37,15 +37,20 @@ over the antenna limit and 12 markers of the kit's rules inside the SRAMs, and b
 `signoff/pending`. Antenna repair with jumpers on the global route did not end (runs/route_18;
 `runs/route_18/grt_antennas.patch` applies to the flow of a844663).
 
-The flow now tries a mend of each, in the base and in the ECO script. The keep-outs cover each SRAM's whole outline
-on met1 to met4 and via to via3, but for a window round each signal pin (`scripts/sram_cuts.py`), and a clearing
-round after the antenna repair, and after the ECO script's route, runs both GDS checks on the routed database, puts
-diodes beside the pins of each piece over the antenna limit and routes again those nets and the nets at markers
-inside the SRAM outlines (`flow/lib/clear.tcl`). The base run of this flow (runs/route_19) reached its final GDS,
-but the own macro check still finds 10 markers inside the SRAM outlines there, via3.2 twice at the same place in
-bank 0's supply ring among them, and the own antenna check 16 pieces over the limit (40 on runs/route_17); its ECO
-revision and sign-off runs have not run. The layout of record, and every figure below that names it, is still that
-of a844663 (runs/route_17, runs/eco_08).
+The flow now mends each, in the base and in the ECO script. The keep-outs cover each SRAM's whole outline on met1
+to met4 and via to via3, but for a window round each signal pin (`scripts/sram_cuts.py`), and the global route
+stage places them ahead of its route, so that the guides that bound the detailed router keep off the SRAMs but at
+the pins' gcells; the ECO script's own guides drop the gcells inside an SRAM on met1 to met4 and cross on met5. A
+clearing round after the antenna repair, and after the ECO script's route, runs both GDS checks on the routed
+database in up to three passes, puts diodes beside the pin of each piece over the antenna limit, guided to join the
+piece on its own layer or below, and routes again those nets and the nets at markers inside the SRAM outlines
+(`flow/lib/clear.tcl`). The last base run that reached its final GDS, runs/route_19 (f7a0a59, keep-outs placed after
+the global route, one clearing pass), still had 10 markers inside the SRAM outlines and 16 pieces over the antenna
+limit. The base run of the present flow (runs/route_20, 4ee1666) has reached the end of its detailed route stage:
+its global route guides keep off the SRAMs, at a cost of setup at the global route stage (-1.45 ns after its repair,
+against -0.28 ns with the keep-outs placed after the route); its GDS, ECO revision and sign-off runs have not run.
+The layout of record, and every figure below that names it, is still that of a844663 (runs/route_17,
+runs/eco_08).
 
 ## Targets and results
 
@@ -214,7 +219,7 @@ machine's `signoff` command, which the project uses as it is installed; only its
 | `make unit` | unit benches of every RTL unit |
 | `make bench-all` | the eleven top-level bench runs |
 | `make place` | synthesis, floorplan, grid, scan replacement, placement and scan stitching |
-| `make gds` | the flow on to the clock tree, global and detailed routing (with keep-outs over the SRAMs from the global route on: each of their own via3 cuts, and their outlines on met1 to met4 and via to via3 but for a window at each signal pin, `scripts/sram_cuts.py`), antenna repair on the route, the clearing round (the own GDS checks on the repaired route, diodes beside the pins of each piece over the antenna limit and a route again of those nets and of the nets at markers inside the SRAM outlines, `flow/lib/clear.tcl`), the post-route repair stage, fill, final database and GDS; `ROUTE_ROUNDS`, `REPAIR_ROUTE_ROUNDS`, `CLEAR_ROUTE_ROUNDS` and `FIX_ROUTE_ROUNDS` give the detailed router's last round in each routing stage. The post-route repair of slew, setup and hold with extracted parasitics runs only with `FIX_REPAIR=1`, since its router routes the whole design again from round 0 (runs/route_09); by default the stage reports the extracted figures and passes the database through |
+| `make gds` | the flow on to the clock tree, global and detailed routing (with keep-outs over the SRAMs placed ahead of the global route, so that its guides keep off them: each of their own via3 cuts, and their outlines on met1 to met4 and via to via3 but for a window at each signal pin, `scripts/sram_cuts.py`), antenna repair on the route, the clearing round (up to `CLEAR_PASSES` passes, 3 by default, each with the own GDS checks on the route, diodes beside the pin of each piece over the antenna limit, guided to join it on its own layer or below, and a route again of those nets and of the nets at markers inside the SRAM outlines, `flow/lib/clear.tcl`), the post-route repair stage, fill, final database and GDS; `ROUTE_ROUNDS`, `REPAIR_ROUTE_ROUNDS`, `CLEAR_ROUTE_ROUNDS` and `FIX_ROUTE_ROUNDS` give the detailed router's last round in each routing stage. The post-route repair of slew, setup and hold with extracted parasitics runs only with `FIX_REPAIR=1`, since its router routes the whole design again from round 0 (runs/route_09); by default the stage reports the extracted figures and passes the database through |
 | `make views` | hand-off views in `build/handoff`: final database, GDS, abstract LEF, netlist, SDC by mode, SPEF and Liberty by corner, timing summary and worst paths of each mode and corner, static IR drop of each rail with its maps, global-route usage by layer with its map, and an index (`README.txt`) |
 | `make check-gds-antenna`, `make check-gds-macros` | the own checks of the merged GDS (`GDS_CHECK`, default the base's): partial antenna ratios with the metal and gates inside cells and SRAMs, and the kit's back-end rules inside the SRAMs' outlines; the targets ending in `-fault` run them on their planted faults |
 | `make track-budget` | wires of every SRAM face by port against the tracks of every channel, on the grid's database or the one that `BUDGET_DB` names (a placement, or a global route with its guides) |
